@@ -1,0 +1,526 @@
+Eudialyte-LWE specification
+===========================
+
+Eudialyte-LWE is a reversible lossless wavelet encoder for medical X-ray
+archive links, built as a full chip on IHP SG13G2. It takes 14-bit samples from
+a flat-panel detector readout, applies a two-level reversible integer 5/3
+wavelet transform, codes every coefficient without loss and sends the coded
+precincts over a 16-bit link. The core runs at 115 MHz and takes one sample in
+every core cycle. The chip has about 30,000 cells, 12 SRAMs and a 72-pad ring.
+
+What you see at the pins is given in the Eudialyte-LWE interface document. This
+page gives the data flow, the units and their internal interfaces, the clocks
+and resets, the floorplan and the timing budgets.
+
+Data flow
+---------
+
+Samples move from the west edge to the east edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 45 15
+
+   * - unit
+     - module
+     - job
+     - planned cells
+   * - pixel receiver
+     - ``pixel_receiver``
+     - captures the pixel bus at the pads, 16-entry asynchronous FIFO into the
+       core domain, frame and row checks, configuration packets
+     - 2,000
+   * - level-1 lifting
+     - ``lifting_l1``
+     - horizontal then vertical lifting over the full width, row stores
+       ``u_l1_store0`` and ``u_l1_store1``
+     - 3,000
+   * - level-2 lifting
+     - ``lifting_l2``
+     - the same on LL1, row stores ``u_l2_store0`` and ``u_l2_store1``
+     - 2,000
+   * - dispatcher
+     - ``lane_dispatch``
+     - groups coefficients in fours, opens and closes precincts, maps the seven
+       subbands onto the lanes
+     - 500
+   * - coder lanes
+     - ``coder_lane`` (hardened, N_LANES copies)
+     - bit-plane-count coding, one coefficient per cycle, 32-bit words
+     - 3,250 each
+   * - crossbar
+     - ``bank_crossbar``
+     - lane write queues, N_LANES writers and the reorder reader onto eight
+       bank stations
+     - 1,500
+   * - bank stations
+     - ``bank_station`` (8)
+     - request register, SRAM, read data register
+     - 1,500
+   * - bucket manager
+     - ``bucket_manager``
+     - slots, page allocation, pointer tables, fill level, high-water mark,
+       alarm
+     - 2,500
+   * - reorder reader
+     - ``reorder_reader``
+     - reads each finished precinct in subband order and frees its pages
+     - 1,000
+   * - output framer
+     - ``output_framer``
+     - precinct, status and marker packets, CRC-32, error flags and counts,
+       32-entry asynchronous FIFO into the link domain
+     - 3,000
+
+N_LANES is 4. Any value from 3 to 6 works, because each lane keeps three
+subband contexts and the subband-to-lane table keeps the peak load of every
+lane at or below one coefficient per cycle.
+
+.. list-table:: Subband-to-lane table
+   :header-rows: 1
+
+   * - N_LANES
+     - lane 0
+     - lane 1
+     - lane 2
+     - lane 3
+     - lane 4
+     - lane 5
+   * - 3
+     - HL1, LL2, HH2
+     - LH1, HL2
+     - HH1, LH2
+     -
+     -
+     -
+   * - 4
+     - HL1, LL2
+     - LH1, HL2
+     - HH1, LH2
+     - HH2
+     -
+     -
+   * - 5
+     - HL1, LL2
+     - LH1, HL2
+     - HH1
+     - LH2
+     - HH2
+     -
+   * - 6
+     - HL1
+     - LH1
+     - HH1
+     - LL2, HL2
+     - LH2
+     - HH2
+
+Subband numbers, used inside the chip and in this order on the link: LL2 = 0,
+HL2 = 1, LH2 = 2, HH2 = 3, HL1 = 4, LH1 = 5, HH1 = 6. HL is the band that is
+high-pass along the row and low-pass down the column.
+
+Transform
+---------
+
+The input is level-shifted by 8,192 to a signed value. Each level runs a
+horizontal pass along the row, then a vertical pass down the columns, with
+symmetric extension at every image edge. Each lifting step rounds each
+neighbour term on its own:
+
+.. code-block:: text
+
+   d[n] = x[2n+1] - floor(x[2n]/2) - floor(x[2n+2]/2)
+   s[n] = x[2n]   + floor((d[n-1]+1)/4) + floor((d[n]+1)/4)
+
+with x[N] = x[N-2] at the end of a run of N samples and d[-1] = d[0] at its
+start. The pair is exactly reversible, and the same function serves both levels
+and both directions. The joint rounding of JPEG 2000 Part 1 needs 35 bits of
+state for each column, which does not fit the two 512x32 row stores; this one
+needs two 16-bit words.
+
+.. list-table:: Coefficient widths
+   :header-rows: 1
+
+   * - stage
+     - bits, signed
+   * - input after level shift
+     - 14
+   * - level-1 horizontal output
+     - 15
+   * - level-1 vertical output (LL1, HL1, LH1, HH1)
+     - 16
+   * - level-2 horizontal output
+     - 17
+   * - level-2 vertical output (LL2, HL2, LH2, HH2)
+     - 18
+
+The horizontal pass emits L[n] = s[n] and H[n] = d[n] for each pair of samples.
+The vertical pass treats the row of L values and the row of H values as W
+columns. For every column it keeps two 16-bit words. After an even row 2k it
+holds ``a = x[2k] + floor((d[k-1]+1)/4)`` in store 0 and the raw ``x[2k]`` in
+store 1. After the odd row 2k+1, store 1 holds ``r = x[2k+1] - floor(x[2k]/2)``.
+When row 2k+2 arrives, ``d[k] = r - floor(x[2k+2]/2)`` and
+``s[k] = a + floor((d[k]+1)/4)`` are emitted, and both words are rewritten for
+row 2k+2. Two adjacent columns share one SRAM word, so each store does one read
+and one write for every two samples.
+
+Frame edges: row 0 stores ``a = x[0]`` and row 2 adds its rounding term twice,
+because d[-1] mirrors d[0]. The last row H-1 is odd and its mirror term needs
+x[H-2], which the plain schedule has replaced by r. So the last row computes d
+and s in that row, from the raw x[H-2] read out of store 1 before it is
+replaced and from a read out of store 0. Rows H-2 and H-1 both emit
+coefficients. Level 2 does the same on its first and last LL1 rows, with 24-bit
+slots in the 256x48 stores. The read data of every row store is registered at
+the macro before any arithmetic, because the SRAM access time is 6.4 ns at the
+slow corner.
+
+Vertical pair k (LL1, HL1, LH1 and HH1 row k) leaves during input row 2k+2, and
+the last pair during row H-1. Level 2 does the same on LL1 rows, so level-2 pair
+m leaves during LL1 row 2m+2, or the last LL1 row.
+
+Coding
+------
+
+A precinct is four image rows, p = row / 4. It holds level-1 pairs 2p and 2p+1
+(two rows each of HL1, LH1 and HH1, W/2 wide) and level-2 pair p (one row each
+of LL2, HL2, LH2 and HH2, W/4 wide): 4W coefficients. The bit format of a
+segment is in the interface document. Each lane codes one coefficient per cycle
+into a 64-bit accumulator and writes a 32-bit word whenever 32 bits are filled.
+At most 27 bits enter in one cycle (an 8-bit delta code, 18 magnitude bits and
+a sign), so 31 + 27 = 58 bits never overflow the accumulator. The bit pointer
+update and the shift close in one cycle.
+
+Spill buffer
+------------
+
+The spill buffer is eight 512x32 banks, 4,096 words, interleaved on the low
+three address bits: word address A goes to bank A[2:0] at row A[11:3]. It is
+managed in 128 pages of 32 words, page P = A[11:5]. A segment is a chain of
+pages. Words 0 to 30 of a page hold data, and word 31 holds the number of the
+next page in bits [6:0] when the segment goes on. The reader follows the chain
+by the segment length, so the last page carries no link.
+
+A precinct needs one of four slots. A slot holds the frame number, precinct
+index, width, height and truncated flag of its precinct, and for each subband
+its first page, length in words, cut flag and done flag. Free pages are kept in
+a 128-bit map, and every page in use is tagged with its slot. The fill level is
+the number of pages in use.
+
+Normal operation:
+
+1. The dispatcher opens precinct p before its first coefficient. The bucket
+   manager gives it a free slot, oldest first in the reader's queue.
+2. Each lane asks for a page at the start of a segment and whenever a page is
+   full. Pages are granted one per cycle.
+3. A lane reports a segment done once every word of it has been written into
+   its bank. The precinct is finished when all seven segments are done.
+4. The reader takes the oldest finished precinct, reads its segments in the
+   order LL2, HL2, LH2, HH2, HL1, LH1, HH1 and hands the words to the framer. A
+   page is freed when the read of its last word has returned. The slot is
+   freed after the last page.
+
+Special cases:
+
+- No free page: the lane cuts the segment. It drops the rest of the segment,
+  the length counts only the words written, and the header's cut flag and the
+  error flag ``segment_cut`` are set.
+- No free slot: the precinct is dropped whole. The dispatcher discards its
+  coefficients at both levels, the marker and the dropped count grow, and 4W
+  samples are added to the lost count.
+- Truncation: every open precinct is closed. The dispatcher sends a close to
+  every subband context that has not ended, each lane abandons its segment and
+  reports it done, and the precinct leaves as a truncated header. Its pages are
+  freed by their slot tag.
+
+``stat_alarm`` rises when the free pages fall to the alarm threshold or all four
+slots are in use, and falls when the free pages reach the clear threshold and a
+slot is free. Because the threshold is at least 8 pages and at most N_LANES
+pages can be granted between two updates of the alarm, the alarm always rises
+before a page request fails.
+
+The high-water mark of the workload (1,024 x 24 full-range noise at 80 Msps)
+is computed by the reference model. The default alarm threshold of 8 free pages
+leaves room above it.
+
+Unit interfaces
+---------------
+
+The units talk over valid and ready handshakes in the core domain. A transfer
+takes place in a cycle with both high. The tables name the signals of each
+boundary; widths are in bits.
+
+Pixel receiver to level-1 lifting
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 10 65
+
+   * - signal
+     - width
+     - meaning
+   * - ``px_valid``
+     - 1
+     - a token this cycle (no ready: the lifting takes one per cycle)
+   * - ``px_kind``
+     - 2
+     - 0 sample, 1 frame start, 2 frame truncated, 3 frame end
+   * - ``px_sample``
+     - 14
+     - signed sample after the level shift
+   * - ``px_col``, ``px_row``
+     - 10, 12
+     - position of the sample
+   * - ``px_width``, ``px_height``, ``px_frame_no``
+     - 11, 13, 16
+     - settings of the frame, valid with the frame start token
+
+Level-1 lifting to level-2 lifting and dispatcher
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``lifting_l1`` sends LL1 to ``lifting_l2`` and HL1, LH1, HH1 to the dispatcher,
+each coefficient with its subband row and column. Frame start (with the
+settings), truncation and frame end follow in order behind the last coefficient
+of the frame. ``lifting_l2`` sends LL2, HL2, LH2 and HH2 to the dispatcher in
+the same form, and passes the frame tokens on behind its last coefficient.
+
+Dispatcher to lane
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 10 65
+
+   * - signal
+     - width
+     - meaning
+   * - ``grp_valid``, ``grp_ready``
+     - 1, 1
+     - handshake
+   * - ``grp_context``
+     - 2
+     - context 0 to 2 in the lane
+   * - ``grp_band``
+     - 3
+     - subband number
+   * - ``grp_slot``
+     - 2
+     - precinct slot
+   * - ``grp_first``, ``grp_last``
+     - 1, 1
+     - first and last group of the segment
+   * - ``grp_close``
+     - 1
+     - truncation: abandon the segment and report it done, no coefficients
+   * - ``grp_coef``
+     - 4 x 18
+     - coefficients in raster order, signed
+
+Lane to bucket manager and crossbar
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 10 65
+
+   * - signal
+     - width
+     - meaning
+   * - ``page_req``, ``page_slot``
+     - 1, 2
+     - a page is needed for this slot; held until answered
+   * - ``page_grant``, ``page_none``, ``page_number``
+     - 1, 1, 7
+     - the answer: a page, or none free
+   * - ``wr_valid``, ``wr_ready``
+     - 1, 1
+     - word write handshake into the lane's queue in the crossbar
+   * - ``wr_addr``, ``wr_data``
+     - 12, 32
+     - word address and data
+   * - ``wr_idle``
+     - 1
+     - from the crossbar: no word of this lane is queued or in flight
+   * - ``done_valid``, ``done_ready``
+     - 1, 1
+     - segment done report
+   * - ``done_slot``, ``done_band``
+     - 2, 3
+     - which segment
+   * - ``done_first_page``, ``done_length``
+     - 7, 12
+     - chain start and length in words
+   * - ``done_cut``, ``done_closed``
+     - 1, 1
+     - cut for want of a page; abandoned by truncation
+
+Dispatcher and bucket manager
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 10 65
+
+   * - signal
+     - width
+     - meaning
+   * - ``open_valid``, ``open_ready``
+     - 1, 1
+     - open precinct ``open_index`` of frame ``open_frame_no``
+   * - ``open_frame_no``, ``open_index``
+     - 16, 10
+     - identity of the precinct
+   * - ``open_width``, ``open_height``
+     - 11, 13
+     - settings of its frame, kept in the slot
+   * - ``open_slot``, ``open_dropped``
+     - 2, 1
+     - the answer, valid with ``open_ready``: the slot, or dropped
+   * - ``trunc_valid``, ``trunc_slot``
+     - 1, 2
+     - mark a slot truncated; its closes follow through the lanes
+
+Bucket manager, reader and framer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bucket manager shows the oldest slot to the reader (``head_valid`` once the
+slot is finished, ``head_slot`` and every field of the slot). The reader frees
+pages one at a time (``free_valid``, ``free_page``) and gives the slot back with
+``release_valid``, which also frees any page still tagged with the slot. The
+reader hands the framer a header (``hdr_valid``, ``hdr_ready`` with frame
+number, index, width, height, truncated flag, seven lengths and seven cut
+flags), then the data words (``data_valid``, ``data_ready``, ``data_word``, 32
+bits) in link order. The framer adds the sync word before and the CRC after.
+
+Status logic in the framer
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The framer keeps the error flags, the lost sample count, the dropped precinct
+count, the pending marker and the pending status request, and drives the three
+status pins through registers that hold each level for at least two cycles.
+The other units give it single-cycle events: frame start (with the settings in
+force), frame end, bad packet, truncated, discarded with a lost count to add,
+clear and status request from the receiver; segment cut and precinct dropped
+(with frame number, index and width) from the bucket manager and lanes; lane
+overrun from the dispatcher. The bucket manager also gives the fill level, the
+high-water mark and the raw alarm. A clear also resets the high-water mark to
+the fill level.
+
+Reader, crossbar and stations
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reader issues at most one read per cycle (``rd_valid``, ``rd_addr``, 12
+bits) and gets ``rd_data`` (32 bits) with ``rd_data_valid`` exactly five cycles
+later, for every bank: crossbar register, station request register, SRAM,
+station read data register, reader register. Reads are never refused, because
+the reader wins every bank.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - SDC name
+     - source
+     - period
+   * - core
+     - ``core_clk``
+     - pad ``core_clk``
+     - 8.695 ns (115 MHz)
+   * - pixel
+     - ``pix_clk``
+     - pad ``pix_clk``
+     - 12.5 ns
+   * - link
+     - ``link_clk``
+     - pad ``link_clk``
+     - 10.0 ns
+   * - forwarded link
+     - ``link_fclk``
+     - generated on port ``link_fclk``
+     - 10.0 ns
+   * - scan shift and capture
+     - ``core_clk``
+     - pad ``core_clk``
+     - 20.0 ns
+
+The three functional clocks are asynchronous to each other. Every crossing goes
+through a Gray-coded FIFO pointer or a two-stage synchronizer in a
+``sync_cell`` wrapper. In test mode two clock muxes (``clock_mux``) put the
+pixel and link domains on the core clock pad. Clock gates are ``clock_gate``
+wrappers around sg13g2_slgcp_1, with ``scan_en`` on the test enable. They stop
+each idle lane, the level-2 lifting, each idle bank station and the framer's
+status logic.
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - mode
+     - test_mode
+     - scan_en
+     - clocks
+   * - ``func``
+     - 0
+     - 0
+     - core_clk, pix_clk, link_clk, link_fclk
+   * - ``shift``
+     - 1
+     - 1
+     - core_clk at 20 ns
+   * - ``capture``
+     - 1
+     - 0
+     - core_clk at 20 ns
+
+Full scan uses muxed-D flip-flops in four chains of equal length (within 5%),
+with lockup latches where a chain changes clock tree.
+
+Each domain has a reset synchronizer of two flip-flops with asynchronous
+assertion. The minimum ``rst_n`` pulse of 40 ns is three pixel clock cycles:
+every flip-flop with a reset is cleared asynchronously, so the pulse only has
+to be seen reliably by every reset pin, and the three-cycle figure also covers
+a handshake that completes during the pulse. The FIFO status that crosses
+between domains comes from registers that are reset with their own side, so a
+side held in reset by a stopped clock shows as full (write side) or empty (read
+side) to the other.
+
+Link timing
+-----------
+
+``link_fclk`` is ``link_clk`` inverted and delayed by a chain of delay cells in a
+``clock_delay`` wrapper ahead of its pad. The data path carries a clock tree
+leaf and a clock-to-output that the forwarded clock lacks, about 1.1 ns at the
+slow corner. With a 45% duty cycle and a delay D ahead of the pad, setup at the
+receiver is 4.5 + D - 1.1 ns against the 4.0 ns required, less 0.3 ns of
+uncertainty and about 0.4 ns of 5% OCV on two 4.1 ns pad paths. D = 1 ns misses
+by about 0.3 ns, so D is about 2 ns at the slow corner. Hold at a 55% duty
+cycle is 10 - 5.5 - D + 1.1 ns against 1.0 ns, which leaves over 2 ns. Both
+duty cycles are timed at both corners.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - path
+     - budget
+   * - core clock
+     - 8.695 ns, setup uncertainty 0.3 ns, hold uncertainty 50 ps, 5% OCV,
+       slow corner 1.08 V 125 C; hold also at the fast corner
+   * - SRAM read
+     - 6.4 ns access at the slow corner, so the read data register sits at
+       the macro with no logic before it
+   * - bank read
+     - five cycles for every bank, one wire stage of at most 0.8 mm in each
+       direction
+   * - pixel inputs
+     - 5.5 ns max and 1.0 ns min after pix_clk at its pin; capture flops next
+       to the pads
+   * - link outputs
+     - 4.0 ns setup and 1.0 ns hold at the receiver against link_fclk, 10 pF
+   * - status pins
+     - 12 ns max from core_clk at its pin to the pad, levels held two cycles
