@@ -1,0 +1,8 @@
+# Coder lane scan shift mode
+
+set lane_period 20.0
+source [file join [file dirname [info script]] coder_lane_common.sdc]
+
+# Shift
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]

@@ -1,0 +1,6 @@
+# Eudialyte-LWE scan capture mode
+
+source [file join [file dirname [info script]] eudialyte_test.sdc]
+
+# Capture
+set_case_analysis 0 [get_ports scan_en]

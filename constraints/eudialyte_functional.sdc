@@ -1,0 +1,63 @@
+# Eudialyte-LWE functional clocks and interfaces
+
+set core_period 8.695
+set pix_period 12.5
+set link_period 10.0
+
+# Core clock
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+
+# Pixel clock
+create_clock -name pix_clk -period $pix_period [get_ports pix_clk]
+
+# Link clock and the forwarded clock
+create_clock -name link_clk -period $link_period [get_ports link_clk]
+create_generated_clock -name link_fclk -source [get_ports link_clk] -divide_by 1 -invert [get_ports link_fclk]
+
+# Uncertainty
+set_clock_uncertainty -setup 0.3 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# Widen link_clk to link_fclk by 0.5 ns each way: the link_clk duty cycle is
+# 45 to 55%, so the inverted edge that clocks the receiver moves by 0.5 ns.
+set_clock_uncertainty -setup 0.8 -from [get_clocks link_clk] -to [get_clocks link_fclk]
+set_clock_uncertainty -hold 0.55 -from [get_clocks link_clk] -to [get_clocks link_fclk]
+
+# Functional clocking: the clock muxes pass the pixel and link pads
+set_case_analysis 0 [get_ports test_mode]
+
+source [file join [file dirname [info script]] eudialyte_common.sdc]
+
+# Pixel bus against pix_clk at its pin
+set pixel_inputs [get_ports {pix_data[*] pix_line pix_frame pix_pkt}]
+set_input_delay -clock pix_clk -max 5.5 $pixel_inputs
+set_input_delay -clock pix_clk -min 1.0 $pixel_inputs
+
+# Link outputs against the forwarded clock at the receiver
+set link_outputs [get_ports {link_data[*] link_valid link_frame}]
+set_output_delay -clock link_fclk -max 4.0 $link_outputs
+set_output_delay -clock link_fclk -min -1.0 $link_outputs
+
+# Status pins: 12 ns from core_clk at its pin to the pad
+set status_outputs [get_ports {stat_alarm stat_error stat_busy}]
+set_output_delay -clock core_clk -max -3.3 $status_outputs
+set_output_delay -clock core_clk -min 0.0 $status_outputs
+
+# Bound the asynchronous inputs: rst_n asserts every domain at once and
+# link_ready only feeds a synchronizer, so each gets one core period.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n link_ready}]
+set_false_path -hold -from [get_ports {rst_n link_ready}]
+
+# Scan outputs carry no data outside the test modes
+set_false_path -to [get_ports {scan_out[*]}]
+
+# Bound the clock domain crossings: Gray pointers and two-stage synchronizers
+# need the data to settle within one period of the faster side.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks pix_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks pix_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks link_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks link_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks pix_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks pix_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks link_clk]
+set_false_path -hold -from [get_clocks link_clk] -to [get_clocks core_clk]

@@ -1,0 +1,6 @@
+# Eudialyte-LWE scan shift mode
+
+source [file join [file dirname [info script]] eudialyte_test.sdc]
+
+# Shift
+set_case_analysis 1 [get_ports scan_en]

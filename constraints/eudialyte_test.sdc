@@ -1,0 +1,24 @@
+# Eudialyte-LWE test clocks and tester timing
+
+set test_period 20.0
+
+# Scan clock on the core clock pad; the clock muxes put every domain on it
+create_clock -name core_clk -period $test_period [get_ports core_clk]
+set_clock_uncertainty -setup 0.3 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+set_case_analysis 1 [get_ports test_mode]
+
+source [file join [file dirname [info script]] eudialyte_common.sdc]
+
+# Tester strobes: a quarter period each side for the scan and data pins
+set test_inputs [get_ports {scan_in[*] pix_data[*] pix_line pix_frame pix_pkt link_ready}]
+set test_outputs [get_ports {scan_out[*] link_data[*] link_valid link_frame stat_alarm stat_error stat_busy}]
+set_input_delay -clock core_clk -max 5.0 $test_inputs
+set_input_delay -clock core_clk -min 0.0 $test_inputs
+set_output_delay -clock core_clk -max 5.0 $test_outputs
+set_output_delay -clock core_clk -min 0.0 $test_outputs
+
+# Bound rst_n: in test mode it drives the resets directly
+set_max_delay $test_period -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]

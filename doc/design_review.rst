@@ -1,0 +1,149 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by reviewers who had no part in
+it. Each finding below was shown with a concrete case, and the specification
+was corrected as stated. A second reading of the plan added cases S1 to S6. The
+last column names the bench run, model test or flow check that covers the
+case; the bench runs are listed in the testbench guide, the model tests in the
+model's guide.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - H = 4, columns (100, 7, 51, -3) and (100, 0, 53, -2) leave the same
+       stored a and r after row 3 but need different outputs, since the
+       bottom mirror term needs x[H-2]
+     - serious
+     - The last odd row computes d and s in that row from the raw x[H-2]
+       (store 1, before it is replaced) and a (store 0). Row 0 stores
+       a = x[0] and row 2 adds the rounding term twice. The same at level 2.
+     - model test of the schedule and the R1 columns; bench run ``edges``
+       (H = 4, 8, 24, frames that differ only in the bottom row)
+   * - R2
+     - Full-range noise at one sample per core cycle codes to about 15 bits
+       per sample, 1.72 Gbit/s against the link's 1.6 Gbit/s
+     - serious
+     - The link limit is stated (13.9 bits per core cycle). Noise runs at
+       80 Msps, and the core-rate run uses an image that codes below 12 bits
+       per sample.
+     - bench runs ``rate`` (FIGURE samples_per_kcycle) and ``workload``
+   * - R3
+     - W = 64 noise with ``link_ready`` low for 10 rows: a fifth precinct
+       needs a slot while only 27 to 31 pages are in use, and data is lost
+       without an alarm
+     - serious
+     - The alarm also rises when all four slots are in use. A precinct with
+       no slot is dropped whole with a marker, the lost count and the error
+       pin.
+     - bench run ``stall``
+   * - R4
+     - 1,024 x 24 noise peaks at about 107 to 118 of 128 pages at the frame
+       end, so a threshold set from 3,000 words raises the alarm in the exit
+       run
+     - serious
+     - The model computes the workload's high-water mark and the default
+       alarm threshold (8 free pages) is derived from it.
+     - bench runs ``workload`` (no alarm, high-water mark) and ``lastpause``
+       (alarm)
+   * - R5
+     - Flat frames at W = 64 and W = 128 give the same precinct packets
+     - serious
+     - Every precinct header carries the width and height.
+     - model decode test; every bench run that compares precinct packets
+   * - R6
+     - The readout stops after row 13 of 24, and precinct 2 holds its slot
+       and pages until reset
+     - serious
+     - An early frame end closes every open precinct as truncated and frees
+       it. Rows beyond H are discarded and counted.
+     - bench run ``cut``
+   * - R7
+     - A cut, corrupt or out-of-range configuration packet is applied
+     - serious
+     - Packets start on a rising ``pix_pkt`` seen out of reset, have a fixed
+       length and a check word, and every field is range-checked.
+     - bench run ``packets``
+   * - R8
+     - The forwarded link clock misses hold on the same edge and setup when
+       inverted without delay
+     - serious
+     - ``link_fclk`` is inverted and delayed about 2 ns (see S1), with the
+       duty cycle taken as 45 to 55%.
+     - sign-off timing of the link outputs at slow and fast
+   * - R9
+     - The centre stack needs 1,772 to 1,972 um at halos of 20 to 40 um
+       against a 1,738 um core
+     - serious
+     - 10 um SRAM halos, channels sized from their buses, lanes hardened at
+       65% or more in two rows of two, core checked against the stack.
+     - floorplan check script
+   * - R10
+     - The 20th east pad faces the keep-out
+     - minor
+     - ``link_ready`` is the northmost east pad.
+     - floorplan check script (pin sides, keep-out)
+   * - R11
+     - ``IOPadOut30mA`` allows 2.6 pF against the 10 pF board load
+     - minor
+     - The pad pins are listed as macro pins held to the board load.
+     - sign-off electrical check
+   * - R12
+     - West capture flops end up 420 to 640 um inside the core
+     - minor
+     - A strip of at least 60 um between the west pads and the row stores.
+     - floorplan check script; sign-off port skew
+   * - R13
+     - ``rst_n`` released while ``pix_clk`` is stopped, first frame on the
+       clock's first edge is lost
+     - minor
+     - The readout gives 8 pixel clock cycles after its clock starts or after
+       reset before a frame or packet.
+     - bench run ``clockstop``
+   * - S1
+     - At a 45% duty cycle the link setup is 3.7 to 3.9 ns against 4.0 ns
+       with a 1 ns delay, and a 50% SDC waveform hides it
+     - serious
+     - The forwarded clock's delay is about 2 ns at slow. The SDC widens the
+       uncertainty from ``link_clk`` to ``link_fclk`` by 0.5 ns for setup and
+       hold, which covers both the 45% and the 55% waveform in one mode.
+     - sign-off timing of the link outputs at slow and fast
+   * - S2
+     - A row of the wrong length is undefined and can hold a slot forever
+     - serious
+     - A short row truncates the frame. Samples beyond W are discarded and
+       counted. The error pin is set in both cases.
+     - bench run ``rows``; model cases ``shortrow`` and ``longrow``
+   * - S3
+     - Precincts still buffered leave with the next frame's width and height
+     - serious
+     - Each slot keeps width, height, frame number and index. Settings travel
+       with the frame's first sample.
+     - bench run ``settings``
+   * - S4
+     - A frame already running when reset ends is taken as a new frame
+     - serious
+     - A frame starts only on a rising ``pix_frame`` seen after a low level
+       with the pixel and core domains out of reset.
+     - bench run ``clockstop``
+   * - S5
+     - Markers for dropped precincts have no bounded storage
+     - serious
+     - One pending marker with the first dropped precinct and a count, merged
+       across frames until it is sent.
+     - bench run ``stall``
+   * - S6
+     - An alarm threshold of 0 lets data be lost before the alarm, and a
+       clear threshold of 200 keeps it on forever
+     - serious
+     - Alarm thresholds below 8 pages and clear thresholds not above the
+       alarm threshold or above 128 are rejected. The alarm falls when the
+       free pages reach the clear threshold and a slot is free.
+     - bench run ``packets``
