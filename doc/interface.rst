@@ -181,7 +181,8 @@ that is cut after fewer than eight samples may or may not open precinct p.
 
 When a frame is truncated, the lost sample count grows by (H - R) x W, where R
 is the number of complete rows received. Samples that arrive later in the same
-frame are discarded and not counted again.
+frame are discarded and not counted again. Samples beyond W and rows beyond H add
+the samples actually sent to the lost count.
 
 Settings
 ~~~~~~~~
@@ -398,6 +399,9 @@ A truncated precinct carries no segments: its seven lengths are zero.
      - number of precincts dropped, saturating at 0xFFFF
    * - 4, 5
      - CRC-32
+
+A status packet is sent at the end of every accepted frame (cause bit 0) and
+on request (cause bit 1).
 
 The chip keeps one pending marker. A drop while a marker is pending adds to its
 count, whatever the frame, and the marker leaves at the next packet boundary.

@@ -170,7 +170,8 @@ x[H-2], which the plain schedule has replaced by r. So the last row computes d
 and s in that row, from the raw x[H-2] read out of store 1 before it is
 replaced and from a read out of store 0. Rows H-2 and H-1 both emit
 coefficients. Level 2 does the same on its first and last LL1 rows, with 24-bit
-slots in the 256x48 stores. The read data of every row store is registered at
+slots in the 256x48 stores. With H = 4, level 2 sees two LL1 rows, so its first pair is
+also its last, and that step adds the rounding term twice. The read data of every row store is registered at
 the macro before any arithmetic, because the SRAM access time is 6.4 ns at the
 slow corner.
 
@@ -210,8 +211,8 @@ Normal operation:
 
 1. The dispatcher opens precinct p before its first coefficient. The bucket
    manager gives it a free slot, oldest first in the reader's queue.
-2. Each lane asks for a page at the start of a segment and whenever a page is
-   full. Pages are granted one per cycle.
+2. Each lane asks for a page before the first word of a segment and before
+   the first word that does not fit the current page, never ahead of need. Pages are granted one per cycle.
 3. A lane reports a segment done once every word of it has been written into
    its bank. The precinct is finished when all seven segments are done.
 4. The reader takes the oldest finished precinct, reads its segments in the
