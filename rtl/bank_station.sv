@@ -24,7 +24,8 @@ module bank_station (
   logic [31:0] sram_rdata;
 
   // Run the clock while a request arrives, the SRAM works or data is due
-  assign clock_enable = req_valid || access_valid || read_issued || rdata_valid;
+  // Run in reset too, so that every register sees it from any start state
+  assign clock_enable = !rst_n || req_valid || access_valid || read_issued || rdata_valid;
 
   clock_gate u_clock_gate (
     .clk        (clk),

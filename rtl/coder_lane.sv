@@ -145,8 +145,10 @@ module coder_lane (
   logic                        quiet;
 
   // Gate the lane clock while nothing is pending. An offered token wakes it, and
-  // every other term can only be set while it runs.
-  assign lane_enable = grp_valid
+  // every other term can only be set while it runs. It also runs in reset, so
+  // that every register sees the reset from any start state.
+  assign lane_enable = !rst_n
+                     | grp_valid
                      | !alive
                      | measure_valid
                      | (phase != PHASE_IDLE)

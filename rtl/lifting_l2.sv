@@ -67,7 +67,8 @@ module lifting_l2 (
   logic [47:0] payload;
 
   // Run the clock only while a coefficient or token is in flight
-  assign clock_enable = ll1_valid || ctl1_valid || horizontal_busy || vertical_busy;
+  // Run in reset too, so that every register sees it from any start state
+  assign clock_enable = !rst_n || ll1_valid || ctl1_valid || horizontal_busy || vertical_busy;
 
   clock_gate u_clock_gate (
     .clk        (clk),
