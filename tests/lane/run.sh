@@ -49,20 +49,15 @@ else
   echo "lane: corrupted expectation caught"
 fi
 
-# Run the four-state simulator where it is installed
-if command -v poppy > /dev/null; then
-  echo "lane: running under the four-state simulator"
-  printf '%s\n' "${sources[@]}" > "$work/sources.f"
-  if poppy sim -f "$work/sources.f" --timescale 1ns/1ps --top coder_lane_tb --seed "$seed" \
-      "${plusargs[@]}" > "$work/poppy_run.log" 2>&1; then
-    grep -E "^(test|  rate|PASS|FAIL|ERROR)" "$work/poppy_run.log"
-    grep -q "^PASS" "$work/poppy_run.log" || status=1
-  else
-    tail -20 "$work/poppy_run.log"
-    status=1
-  fi
+# Run the four-state simulator
+echo "lane: running under the four-state simulator"
+printf '%s\n' "${sources[@]}" > "$work/sources.f"
+if tools/sim4.sh "$work/sources.f" coder_lane_tb "$seed" "${plusargs[@]}" > "$work/sim4_run.log" 2>&1; then
+  grep -E "^(test|  rate|PASS|FAIL|ERROR)" "$work/sim4_run.log"
+  grep -q "^PASS" "$work/sim4_run.log" || status=1
 else
-  echo "lane: four-state simulator not installed, skipped"
+  tail -20 "$work/sim4_run.log"
+  status=1
 fi
 
 if [ "$status" -eq 0 ]; then
