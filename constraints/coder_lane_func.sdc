@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] coder_lane_common.sdc]
 
-# No scan shift
+# Hold scan shift off in functional mode
 set_case_analysis 0 [get_ports scan_en]
+# Test mode is low in functional mode
 set_case_analysis 0 [get_ports test_mode]

@@ -2,5 +2,5 @@
 
 source [file join [file dirname [info script]] eudialyte_test.sdc]
 
-# Capture
+# Capture with scan shift off
 set_case_analysis 0 [get_ports scan_en]

@@ -2,5 +2,5 @@
 
 source [file join [file dirname [info script]] eudialyte_functional.sdc]
 
-# No scan shift
+# Hold scan shift off in functional mode
 set_case_analysis 0 [get_ports scan_en]

@@ -10,8 +10,10 @@ create_clock -name core_clk -period $core_period [get_ports core_clk]
 # Pixel clock
 create_clock -name pix_clk -period $pix_period [get_ports pix_clk]
 
-# Link clock and the forwarded clock
+# Link clock
 create_clock -name link_clk -period $link_period [get_ports link_clk]
+
+# Forwarded clock on its pad, link_clk inverted and delayed
 create_generated_clock -name link_fclk -source [get_ports link_clk] -divide_by 1 -invert [get_ports link_fclk]
 
 # Uncertainty
@@ -43,21 +45,23 @@ set status_outputs [get_ports {stat_alarm stat_error stat_busy}]
 set_output_delay -clock core_clk -max -3.3 $status_outputs
 set_output_delay -clock core_clk -min 0.0 $status_outputs
 
-# Bound the asynchronous inputs: rst_n asserts every domain at once and
-# link_ready only feeds a synchronizer, so each gets one core period.
+# Bound the asynchronous inputs to one core period: rst_n asserts every
+# domain at once and link_ready only feeds a synchronizer
 set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n link_ready}]
+# Asynchronous inputs have no hold relation to any clock
 set_false_path -hold -from [get_ports {rst_n link_ready}]
 
 # Scan outputs carry no data outside the test modes
 set_false_path -to [get_ports {scan_out[*]}]
 
-# Bound the clock domain crossings: Gray pointers and two-stage synchronizers
-# need the data to settle within one period of the faster side.
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks pix_clk] -to [get_clocks core_clk]
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks pix_clk]
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks link_clk]
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks link_clk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks pix_clk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks pix_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks link_clk]
-set_false_path -hold -from [get_clocks link_clk] -to [get_clocks core_clk]
+# Bound each clock domain crossing to one core period, because Gray pointers
+# and two-stage synchronizers need the data settled within one period of the
+# faster side
+foreach {launch capture} {pix_clk core_clk core_clk pix_clk core_clk link_clk link_clk core_clk} {
+  set_max_delay $core_period -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
+}
+
+# Crossings have no hold relation between unrelated clocks
+foreach {launch capture} {pix_clk core_clk core_clk pix_clk core_clk link_clk link_clk core_clk} {
+  set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
+}

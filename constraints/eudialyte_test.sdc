@@ -7,6 +7,7 @@ create_clock -name core_clk -period $test_period [get_ports core_clk]
 set_clock_uncertainty -setup 0.3 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
+# Test mode is high throughout scan
 set_case_analysis 1 [get_ports test_mode]
 
 source [file join [file dirname [info script]] eudialyte_common.sdc]
@@ -19,6 +20,7 @@ set_input_delay -clock core_clk -min 0.0 $test_inputs
 set_output_delay -clock core_clk -max 5.0 $test_outputs
 set_output_delay -clock core_clk -min 0.0 $test_outputs
 
-# Bound rst_n: in test mode it drives the resets directly
+# Bound rst_n to one test period: in test mode it drives the resets directly
 set_max_delay $test_period -ignore_clock_latency -from [get_ports rst_n]
+# The asynchronous reset has no hold relation to the scan clock
 set_false_path -hold -from [get_ports rst_n]
