@@ -1,0 +1,127 @@
+#!/usr/bin/env bash
+# Scan shift simulation
+set -u
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+flow=${FLOW_DIR:-$root/build/flow}
+top_results=$flow/eudialyte/results/ihp-sg13g2/eudialyte/base
+lane_results=$flow/coder_lane/results/ihp-sg13g2/coder_lane/base
+work=${SCAN_WORK:-$root/build/checks/scan_shift}
+kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
+cd "$root"
+mkdir -p "$work"
+
+fail() {
+  echo "FAIL scan-shift: $1"
+  exit 1
+}
+
+# Pick the netlists: CHIP_NETLIST and LANE_NETLIST, else the last stage
+# that each level reached
+top_netlist=${CHIP_NETLIST:-$(scripts/netlist.sh "$top_results")} || fail "no chip netlist"
+lane_netlist=${LANE_NETLIST:-$(scripts/netlist.sh "$lane_results")} || fail "no lane netlist"
+for netlist in "$top_netlist" "$lane_netlist"; do
+  [ -f "$netlist" ] || fail "$netlist not found"
+done
+echo "scan: chip netlist $top_netlist"
+echo "scan: lane netlist $lane_netlist"
+
+# Read the chain lengths: every line must name a chain
+# $1 report, $2 expected chain count; prints the plusargs
+chain_lengths() {
+  local report=$1
+  local expected=$2
+  [ -f "$report" ] || { echo "scan: $report not found" >&2; return 1; }
+  awk -v expected="$expected" '
+    $1 == "chain" && $3 == "length" && $4 ~ /^[0-9]+$/ && $5 == "lockups" {
+      printf "+length%d=%d ", $2, $4
+      count++
+      next
+    }
+    NF > 0 { print "scan: unparsed line in the report: " $0 > "/dev/stderr"; bad = 1 }
+    END { if (bad || count != expected) exit 1 }
+  ' "$report"
+}
+top_lengths=$(chain_lengths "$top_results/scan_chains.txt" 4) \
+  || fail "chip chain report $top_results/scan_chains.txt does not list four chains"
+lane_lengths=$(chain_lengths "$lane_results/scan_chains.txt" 1) \
+  || fail "lane chain report $lane_results/scan_chains.txt does not list one chain"
+awk '{ printf "scan: chip chain %s length %s, %s lockup latches\n", $2, $4, $6 }' "$top_results/scan_chains.txt"
+awk '{ printf "scan: lane chain length %s, %s lockup latches\n", $4, $6 }' "$lane_results/scan_chains.txt"
+
+# See that the lane's netlist carries its own chain
+if ! grep -q '(scan_in)' "$lane_netlist" || ! grep -Eq '\(scan_out\)|assign scan_out = [^0-9]' "$lane_netlist"; then
+  echo "scan: the lane netlist has no stitched chain: scan_in or scan_out is unconnected"
+fi
+
+# Count the flops against the chains
+# Every flop of either netlist must sit on a chain, and each lane copy adds
+# the lane's chain to a chip chain.
+count_cells() {
+  grep -cE "^ *$1 " "$2"
+}
+lane_scan=$(count_cells 'sg13g2_sdf[a-z0-9_]*' "$lane_netlist")
+lane_plain=$(count_cells 'sg13g2_df[a-z0-9_]*' "$lane_netlist")
+chip_scan=$(count_cells 'sg13g2_sdf[a-z0-9_]*' "$top_netlist")
+chip_plain=$(count_cells 'sg13g2_df[a-z0-9_]*' "$top_netlist")
+lanes=$(count_cells 'coder_lane' "$top_netlist")
+lane_length=$(awk '{ print $4 }' "$lane_results/scan_chains.txt")
+chip_length=$(awk '{ sum += $4 } END { print sum }' "$top_results/scan_chains.txt")
+echo "scan: lane netlist has $lane_scan scan flops and $lane_plain others, its chain $lane_length"
+echo "scan: chip netlist has $chip_scan scan flops, $chip_plain others and $lanes lanes, its chains $chip_length in all"
+counts_failed=0
+if [ "$lane_plain" -ne 0 ] || [ "$chip_plain" -ne 0 ]; then
+  echo "scan: flops without scan in a netlist"
+  counts_failed=1
+fi
+if [ "$lane_scan" -ne "$lane_length" ] || [ "$chip_length" -ne $((chip_scan + lanes * lane_length)) ]; then
+  echo "scan: the chain lengths do not add up to the scan flops"
+  counts_failed=1
+fi
+
+# List the sources: kit cells, SRAM models, netlists, bench
+files=(
+  "+define+FUNCTIONAL"
+  "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
+  "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
+  "$kit/sg13g2_io/verilog/sg13g2_io.v"
+  "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+  "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v"
+  "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v"
+  "$root/tests/cells/bondpad_70x70.v"
+  "$lane_netlist"
+)
+printf '%s\n' "${files[@]}" tests/scan_shift/scan_chain_pkg.sv tests/scan_shift/lane_shift_tb.sv > "$work/lane.f"
+printf '%s\n' "${files[@]}" "$top_netlist" tests/scan_shift/scan_chain_pkg.sv tests/scan_shift/chip_shift_tb.sv > "$work/chip.f"
+
+# Shift through the lane alone, then through the chip
+# The kit's cell models run without their specify blocks, so the netlist is
+# simulated with zero delay.
+failed=0
+for level in lane chip; do
+  if [ $level = lane ]; then
+    lengths=$lane_lengths
+  else
+    lengths=$top_lengths
+  fi
+  log=$work/$level.log
+  echo "scan: $level running, log in $log"
+  timeout 1800 tools/sim4.sh "$work/$level.f" ${level}_shift_tb 1 +nospecify $lengths > "$log" 2>&1
+  status=$?
+  grep '^scan:' "$log"
+  if [ $status -eq 124 ]; then
+    echo "scan: $level timed out"
+  fi
+  if [ $status -ne 0 ] || ! grep -q '^PASS scan_shift' "$log"; then
+    grep -q '^FAIL scan_shift' "$log" || tail -n 5 "$log"
+    failed=$((failed + 1))
+  fi
+done
+
+failed=$((failed + counts_failed))
+if [ $failed -eq 0 ]; then
+  echo "PASS scan-shift"
+else
+  echo "FAIL scan-shift"
+  exit 1
+fi
