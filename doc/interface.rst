@@ -132,7 +132,8 @@ Pixel bus
 The readout drives ``pix_data``, ``pix_line``, ``pix_frame`` and ``pix_pkt``
 from the rising edge of ``pix_clk``, and the chip samples them on the next
 rising edge. The window at the pins is 1.0 ns minimum and 5.5 ns maximum after
-the rising edge of ``pix_clk``.
+the rising edge of ``pix_clk``. The chip uses the rising edge only, so
+``pix_clk`` has no duty cycle requirement.
 
 Frames and rows
 ~~~~~~~~~~~~~~~
@@ -182,7 +183,8 @@ that is cut after fewer than eight samples may or may not open precinct p.
 When a frame is truncated, the lost sample count grows by (H - R) x W, where R
 is the number of complete rows received. Samples that arrive later in the same
 frame are discarded and not counted again. Samples beyond W and rows beyond H add
-the samples actually sent to the lost count.
+the samples actually sent to the lost count. A segment cut for want of a page
+adds nothing to it.
 
 Settings
 ~~~~~~~~
@@ -212,9 +214,10 @@ Settings
      - alarm threshold + 1 to 128
      - ``stat_alarm`` may fall when free pages are at or above it
 
-New settings take effect at the next frame start. They travel with the first
-sample of that frame, so each unit switches when that sample reaches it, and
-every precinct packet carries the width and height of its own frame.
+New settings take effect at the next frame start. They travel with the frame
+start, so each unit switches when the frame reaches it, and every precinct
+packet carries the width and height of its own frame. Until the next frame
+starts, a status packet shows the old settings, which are still in force.
 
 Configuration packets
 ~~~~~~~~~~~~~~~~~~~~~
@@ -271,13 +274,22 @@ The packet is judged when ``pix_pkt`` falls. It is dropped whole, the old
 settings stay and the error flag ``bad_packet`` is set when any of these hold:
 
 - ``pix_pkt`` was high for other than eight cycles;
-- ``pix_line`` rose, or ``pix_frame`` changed, while ``pix_pkt`` was high;
+- ``pix_line`` was high in a cycle with ``pix_pkt`` high;
+- ``pix_frame`` changed in a cycle with ``pix_pkt`` high, the first one
+  included;
 - the key, a zero field or the check word is wrong;
 - bit 0 is set and a field is out of range (width, height, alarm threshold
   below 8 or above 127, clear threshold not above the alarm threshold or
   above 128).
 
 A reset during a packet cuts it. Nothing of a cut packet is applied.
+
+A ``pix_frame`` edge in the cycle in which ``pix_pkt`` falls does not spoil the
+packet. An edge inside the packet spoils it, and the edge still counts, so a
+rising edge drops the packet and starts the frame. No sample is taken in a
+cycle with ``pix_pkt`` high. A row that is running when ``pix_pkt`` rises
+therefore ends there and, if it holds fewer than W samples, truncates the
+frame.
 
 The readout must wait at least 8 ``pix_clk`` cycles after ``pix_clk`` starts,
 and after ``rst_n`` rises, before it starts a frame or a packet.
@@ -287,8 +299,9 @@ Link
 
 The chip launches ``link_data``, ``link_valid`` and ``link_frame`` on the rising
 edge of ``link_clk``. ``link_fclk`` is ``link_clk`` inverted and delayed by
-about 2 ns, so that it rises near the middle of each word at the receiver. The
-receiver samples on the rising edge of ``link_fclk``. At the pins, with a 10 pF
+about 2.1 ns at the slow corner and 0.9 ns at the fast corner, so that it rises
+near the middle of each word at the receiver. The receiver samples on the
+rising edge of ``link_fclk``. At the pins, with a 10 pF
 board load, the data is valid at least 4.0 ns before and 1.0 ns after that edge
 at either corner and at any ``link_clk`` duty cycle from 45 to 55%.
 
@@ -352,7 +365,8 @@ first.
      -
      - CRC-32
 
-A truncated precinct carries no segments: its seven lengths are zero.
+A truncated precinct carries no segments. Words 5 to 11 are zero, cut flags
+included.
 
 .. list-table:: Status packet
    :header-rows: 1
@@ -383,6 +397,11 @@ A truncated precinct carries no segments: its seven lengths are zero.
    * - 13, 14
      - CRC-32
 
+The chip reads each value of a status packet as it builds that word, so a value
+can change between one word and the next. The two halves of the lost sample
+count are read in one cycle and always agree. The cause bits are fixed when the
+packet starts.
+
 .. list-table:: Marker packet (precincts dropped for want of a slot)
    :header-rows: 1
    :widths: 12 88
@@ -401,10 +420,14 @@ A truncated precinct carries no segments: its seven lengths are zero.
      - CRC-32
 
 A status packet is sent at the end of every accepted frame (cause bit 0) and
-on request (cause bit 1).
+on request (cause bit 1). Frame ends and requests that come while a status
+packet is pending merge into it. Those that come after it has started wait for
+the next one.
 
-The chip keeps one pending marker. A drop while a marker is pending adds to its
-count, whatever the frame, and the marker leaves at the next packet boundary.
+The chip keeps one pending marker, which leaves at the next packet boundary. A
+drop while a marker is pending adds to its count, whatever the frame. This
+holds while the marker packet is leaving too, until the chip builds its count
+word (word 3). A drop after that starts a new marker.
 
 .. list-table:: Error flags (status word 8)
    :header-rows: 1
@@ -431,6 +454,12 @@ count, whatever the frame, and the marker leaves at the next packet boundary.
    * - 5
      - ``lane_overrun``
      - a coefficient group was lost because a lane queue was full
+
+With four lanes a lane overrun does not occur at up to one sample per core
+cycle. If one occurs and the lost group ends its segment, that precinct and
+the precincts behind it in the buffer never leave, and once the slots are full
+every later precinct is dropped until reset. The Eudialyte-LWE specification
+describes this under Spill buffer.
 
 Order of packets
 ~~~~~~~~~~~~~~~~
@@ -503,8 +532,13 @@ While a domain is in reset, nothing behind it takes a transfer:
 - with the pixel domain in reset, the core sees no samples;
 - with the link domain in reset, the core side of the link FIFO is full, so
   packets wait in the spill buffer and the alarm and drop rules apply;
-- with the core domain in reset, ``link_valid`` stays low once the words in
-  the link FIFO have left.
+- with the core domain in reset, the words in the link FIFO are dropped at
+  once and ``link_valid`` stays low.
+
+Because ``rst_n`` resets the core and link domains together, a packet that is
+leaving when ``rst_n`` falls is cut. The core domain is in reset alone only
+while ``core_clk`` is stopped, or briefly while the domains leave reset one by
+one.
 
 After reset every setting has its reset value, the buffer is empty, the frame
 number is 0 and all counts and flags are clear.

@@ -6,7 +6,8 @@ archive links, built as a full chip on IHP SG13G2. It takes 14-bit samples from
 a flat-panel detector readout, applies a two-level reversible integer 5/3
 wavelet transform, codes every coefficient without loss and sends the coded
 precincts over a 16-bit link. The core runs at 115 MHz and takes one sample in
-every core cycle. The chip has about 30,000 cells, 12 SRAMs and a 72-pad ring.
+every core cycle. The chip has 12 SRAMs, a 72-pad ring and about 45,000 cells
+against the 30,000 planned.
 
 What you see at the pins is given in the Eudialyte-LWE interface document. This
 page gives the data flow, the units and their internal interfaces, the clocks
@@ -19,62 +20,88 @@ Samples move from the west edge to the east edge.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 45 15
+   :widths: 18 18 40 12 12
 
    * - unit
      - module
      - job
      - planned cells
+     - synthesized cells
    * - pixel receiver
      - ``pixel_receiver``
      - captures the pixel bus at the pads, 16-entry asynchronous FIFO into the
        core domain, frame and row checks, configuration packets
      - 2,000
+     - 2,891 (FIFO 1,235)
    * - level-1 lifting
      - ``lifting_l1``
      - horizontal then vertical lifting over the full width, row stores
        ``u_l1_store0`` and ``u_l1_store1``
      - 3,000
+     - 2,868
    * - level-2 lifting
      - ``lifting_l2``
      - the same on LL1, row stores ``u_l2_store0`` and ``u_l2_store1``
      - 2,000
+     - 2,227
    * - dispatcher
      - ``lane_dispatch``
      - groups coefficients in fours, opens and closes precincts, maps the seven
        subbands onto the lanes
      - 500
+     - 4,986
    * - coder lanes
      - ``coder_lane`` (hardened, N_LANES copies)
-     - bit-plane-count coding, one coefficient per cycle, 32-bit words
+     - bit-plane-count coding, up to one coefficient per cycle, 32-bit words
      - 3,250 each
+     - 3,679 each
    * - crossbar
      - ``bank_crossbar``
      - lane write queues, N_LANES writers and the reorder reader onto eight
        bank stations
      - 1,500
+     - 3,773
    * - bank stations
      - ``bank_station`` (8)
      - request register, SRAM, read data register
      - 1,500
+     - 672 for eight
    * - bucket manager
      - ``bucket_manager``
      - slots, page allocation, pointer tables, fill level, high-water mark,
        alarm
      - 2,500
+     - 6,905
    * - reorder reader
      - ``reorder_reader``
      - reads each finished precinct in subband order and frees its pages
      - 1,000
+     - 1,156
    * - output framer
      - ``output_framer``
      - precinct, status and marker packets, CRC-32, error flags and counts,
        32-entry asynchronous FIFO into the link domain
      - 3,000
+     - 4,522 (FIFO 2,552)
 
-N_LANES is 4. Any value from 3 to 6 works, because each lane keeps three
-subband contexts and the subband-to-lane table keeps the peak load of every
-lane at or below one coefficient per cycle.
+The synthesized figures come from synthesis of each unit alone at the slow
+corner, before scan. They are not taken from the chip's netlist. The chip's own
+synthesis gives 30,449 cells at the top level and 3,679 in each lane, so
+45,165 in all with four lanes, against the 30,000 planned. The difference lies
+in the queues and tables that are built from flip-flops. The dispatcher's
+group queues alone hold about 1,080 flip-flops, and each takes three cells
+because the library has no flip-flop with an enable. With three lanes the
+total would be about 41,500, nearer the plan, but three lanes do not hold the
+rate.
+
+N_LANES is 4. Each lane keeps three subband contexts, and the RTL also takes
+3, 5 or 6 lanes with the table below. A lane sustains about 0.97 coefficients
+per cycle, not one, because every page change and every segment end costs
+cycles. With three lanes, lane 0 carries HL1, LL2 and HH2, which is exactly
+one coefficient per cycle during the rows that carry level-2 coefficients. It
+falls behind when you send one sample per core cycle, so three lanes hold only
+at the 80 Msps pixel rate. With four or more lanes no lane carries more than
+three quarters of a coefficient per cycle.
 
 .. list-table:: Subband-to-lane table
    :header-rows: 1
@@ -169,11 +196,16 @@ because d[-1] mirrors d[0]. The last row H-1 is odd and its mirror term needs
 x[H-2], which the plain schedule has replaced by r. So the last row computes d
 and s in that row, from the raw x[H-2] read out of store 1 before it is
 replaced and from a read out of store 0. Rows H-2 and H-1 both emit
-coefficients. Level 2 does the same on its first and last LL1 rows, with 24-bit
-slots in the 256x48 stores. With H = 4, level 2 sees two LL1 rows, so its first pair is
-also its last, and that step adds the rounding term twice. The read data of every row store is registered at
-the macro before any arithmetic, because the SRAM access time is 6.4 ns at the
-slow corner.
+coefficients. Level 2 does the same on its first and last LL1 rows, with
+24-bit slots in the 256x48 stores. With H = 4, level 2 sees two LL1 rows, so
+its first pair is also its last, and that step adds the rounding term twice.
+The read data of every row store is registered at the macro before any
+arithmetic, because the SRAM access time is 6.4 ns at the slow corner.
+
+Each store reads and writes on alternate cycles. Level 1 has a three-entry
+queue in front of its stores and lets pairs leave on even cycles only, so its
+coefficients leave an even number of cycles apart. Level 2 has no such queue
+and relies on this spacing of the LL1 coefficients.
 
 Vertical pair k (LL1, HL1, LH1 and HH1 row k) leaves during input row 2k+2, and
 the last pair during row H-1. Level 2 does the same on LL1 rows, so level-2 pair
@@ -185,8 +217,8 @@ Coding
 A precinct is four image rows, p = row / 4. It holds level-1 pairs 2p and 2p+1
 (two rows each of HL1, LH1 and HH1, W/2 wide) and level-2 pair p (one row each
 of LL2, HL2, LH2 and HH2, W/4 wide): 4W coefficients. The bit format of a
-segment is in the interface document. Each lane codes one coefficient per cycle
-into a 64-bit accumulator and writes a 32-bit word whenever 32 bits are filled.
+segment is in the interface document. Each lane codes up to one coefficient per
+cycle into a 64-bit accumulator and writes a 32-bit word whenever 32 bits are filled.
 At most 27 bits enter in one cycle (an 8-bit delta code, 18 magnitude bits and
 a sign), so 31 + 27 = 58 bits never overflow the accumulator. The bit pointer
 update and the shift close in one cycle.
@@ -211,14 +243,21 @@ Normal operation:
 
 1. The dispatcher opens precinct p before its first coefficient. The bucket
    manager gives it a free slot, oldest first in the reader's queue.
-2. Each lane asks for a page before the first word of a segment and before
-   the first word that does not fit the current page, never ahead of need. Pages are granted one per cycle.
+2. Each lane asks for the first page of a segment as soon as it starts to
+   code it. While word 30 of a page is being written and more data is
+   certain, it asks for the next page one cycle early. Otherwise it asks when
+   the next word finds the page full. A request is held until it is answered,
+   and pages are granted one per cycle.
 3. A lane reports a segment done once every word of it has been written into
    its bank. The precinct is finished when all seven segments are done.
 4. The reader takes the oldest finished precinct, reads its segments in the
-   order LL2, HL2, LH2, HH2, HL1, LH1, HH1 and hands the words to the framer. A
-   page is freed when the read of its last word has returned. The slot is
-   freed after the last page.
+   order LL2, HL2, LH2, HH2, HL1, LH1, HH1 and hands the words to the framer.
+   On every page that has a successor, it reads the link word (word 31)
+   before the page's data, so that the next page number is back before the
+   last data word is issued and the five-cycle read latency is hidden. A page
+   is freed when the read of its last word returns, which is word 30, or the
+   segment's last data word on its last page. The slot is freed after the last
+   page, together with every page still tagged with it.
 
 Special cases:
 
@@ -231,13 +270,23 @@ Special cases:
 - Truncation: every open precinct is closed. The dispatcher sends a close to
   every subband context that has not ended, each lane abandons its segment and
   reports it done, and the precinct leaves as a truncated header. Its pages are
-  freed by their slot tag.
+  freed by their slot tag. A lane that asked for a page early can leave one
+  granted page with no words in a closed segment, and the same sweep frees it.
+- Lane overrun: a group that finds its queue in the dispatcher full is lost
+  and the error flag ``lane_overrun`` is set. This case has a known weakness.
+  If the lost group carries the segment's last flag, the lane never ends the
+  segment. A later truncation does not close it either, because the
+  dispatcher counts the segment as ended once its last group has arrived. The
+  precinct never finishes and holds the head of the reader's queue until
+  reset. The slots then fill, and every later precinct is dropped for want of
+  a slot. The queues are sized so that this does not happen with four lanes at one
+  sample per core cycle.
 
 ``stat_alarm`` rises when the free pages fall to the alarm threshold or all four
 slots are in use, and falls when the free pages reach the clear threshold and a
-slot is free. Because the threshold is at least 8 pages and at most N_LANES
-pages can be granted between two updates of the alarm, the alarm always rises
-before a page request fails.
+slot is free. The raw alarm is registered from the registered free count, so
+it follows the grants by at most one page. The threshold of at least 8 pages
+covers that lag, so the alarm always rises before a page request fails.
 
 The high-water mark of the workload (1,024 x 24 full-range noise at 80 Msps)
 is computed by the reference model. The default alarm threshold of 8 free pages
@@ -262,7 +311,7 @@ Pixel receiver to level-1 lifting
      - meaning
    * - ``px_valid``
      - 1
-     - a token this cycle (no ready: the lifting takes one per cycle)
+     - a token this cycle (no ready, the lifting takes one per cycle)
    * - ``px_kind``
      - 2
      - 0 sample, 1 frame start, 2 frame truncated, 3 frame end
@@ -276,14 +325,68 @@ Pixel receiver to level-1 lifting
      - 11, 13, 16
      - settings of the frame, valid with the frame start token
 
-Level-1 lifting to level-2 lifting and dispatcher
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Lifting outputs
+~~~~~~~~~~~~~~~
 
-``lifting_l1`` sends LL1 to ``lifting_l2`` and HL1, LH1, HH1 to the dispatcher,
-each coefficient with its subband row and column. Frame start (with the
-settings), truncation and frame end follow in order behind the last coefficient
-of the frame. ``lifting_l2`` sends LL2, HL2, LH2 and HH2 to the dispatcher in
-the same form, and passes the frame tokens on behind its last coefficient.
+``lifting_l1`` sends HL1, LH1 and HH1 to the dispatcher and LL1 with the frame
+tokens to ``lifting_l2``. ``lifting_l2`` sends LL2, HL2, LH2, HH2 and the frame
+tokens to the dispatcher. The lifting paths have no ready, because every unit
+takes one token per cycle. Coefficients are signed. Rows and columns are
+numbered within the subband.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 50
+
+   * - signal
+     - width
+     - meaning
+   * - ``l1_valid``
+     - 1
+     - a level-1 coefficient set this cycle
+   * - ``l1_hl``, ``l1_lh``, ``l1_hh``
+     - 16 each
+     - HL1, LH1 and HH1 at one position
+   * - ``l1_row``, ``l1_col``
+     - 11, 9
+     - position in the subband
+   * - ``l1_last``
+     - 1
+     - the frame's last level-1 pair
+   * - ``ll1_valid``, ``ll1_coef``
+     - 1, 16
+     - LL1 at the same position, to ``lifting_l2``
+   * - ``ll1_row``, ``ll1_col``, ``ll1_last``
+     - 11, 9, 1
+     - as for ``l1_*``
+   * - ``ctl1_valid``, ``ctl1_kind``
+     - 1, 2
+     - frame token to ``lifting_l2``, kinds as for ``px_kind``
+   * - ``ctl1_width``, ``ctl1_height``, ``ctl1_frame_no``
+     - 11, 13, 16
+     - settings of the frame, valid with the frame start token only
+   * - ``l2_valid``
+     - 1
+     - a level-2 coefficient set this cycle
+   * - ``l2_ll``, ``l2_hl``, ``l2_lh``, ``l2_hh``
+     - 18 each
+     - LL2, HL2, LH2 and HH2 at one position
+   * - ``l2_row``, ``l2_col``
+     - 10, 8
+     - position in the subband
+   * - ``l2_last``
+     - 1
+     - the frame's last level-2 pair
+   * - ``ctl2_valid``, ``ctl2_kind``, ``ctl2_width``, ``ctl2_height``,
+       ``ctl2_frame_no``
+     - 1, 2, 11, 13, 16
+     - frame token to the dispatcher, as for ``ctl1_*``
+
+Frame tokens travel in order with the coefficients and never in the same
+cycle. The frame start token leaves before the frame's first coefficient. A
+truncate or end token leaves behind the frame's last coefficient. When a row
+is cut by truncation, the lifting can emit part of a coefficient row ahead of
+the truncate token. The dispatcher takes the frame tokens from level 2 only.
 
 Dispatcher to lane
 ~~~~~~~~~~~~~~~~~~
@@ -332,7 +435,7 @@ Lane to bucket manager and crossbar
      - a page is needed for this slot; held until answered
    * - ``page_grant``, ``page_none``, ``page_number``
      - 1, 1, 7
-     - the answer: a page, or none free
+     - the answer, registered, which is a page or none free
    * - ``wr_valid``, ``wr_ready``
      - 1, 1
      - word write handshake into the lane's queue in the crossbar
@@ -344,7 +447,8 @@ Lane to bucket manager and crossbar
      - from the crossbar: no word of this lane is queued or in flight
    * - ``done_valid``, ``done_ready``
      - 1, 1
-     - segment done report
+     - segment done report, with a registered ready given to one lane at a
+       time
    * - ``done_slot``, ``done_band``
      - 2, 3
      - which segment
@@ -353,7 +457,8 @@ Lane to bucket manager and crossbar
      - chain start and length in words
    * - ``done_cut``, ``done_closed``
      - 1, 1
-     - cut for want of a page; abandoned by truncation
+     - cut for want of a page, or abandoned by truncation (which also marks
+       the slot truncated)
 
 Dispatcher and bucket manager
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -376,10 +481,16 @@ Dispatcher and bucket manager
      - settings of its frame, kept in the slot
    * - ``open_slot``, ``open_dropped``
      - 2, 1
-     - the answer, valid with ``open_ready``: the slot, or dropped
+     - the answer, valid with ``open_ready``, which is the slot or a drop
    * - ``trunc_valid``, ``trunc_slot``
      - 1, 2
-     - mark a slot truncated; its closes follow through the lanes
+     - mark a slot truncated, and the closes follow through the lanes
+
+``open_ready`` rises on the first clock edge after reset and stays high, and
+the bucket manager answers an open in the same cycle. The dispatcher holds the precinct's groups
+in their queues until the answer comes. It needs the answer within a few
+cycles, and always before the next frame start token, which replaces the frame
+fields that the open shows.
 
 Bucket manager, reader and framer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -391,7 +502,9 @@ pages one at a time (``free_valid``, ``free_page``) and gives the slot back with
 reader hands the framer a header (``hdr_valid``, ``hdr_ready`` with frame
 number, index, width, height, truncated flag, seven lengths and seven cut
 flags), then the data words (``data_valid``, ``data_ready``, ``data_word``, 32
-bits) in link order. The framer adds the sync word before and the CRC after.
+bits) in link order. The header fields come straight from the head slot and
+hold until the release. ``hdr_length`` is zero for a truncated precinct. The
+framer adds the sync word before and the CRC after.
 
 Status logic in the framer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -404,8 +517,12 @@ force), frame end, bad packet, truncated, discarded with a lost count to add,
 clear and status request from the receiver; segment cut and precinct dropped
 (with frame number, index and width) from the bucket manager and lanes; lane
 overrun from the dispatcher. The bucket manager also gives the fill level, the
-high-water mark and the raw alarm. A clear also resets the high-water mark to
-the fill level.
+high-water mark, the raw alarm and ``slots_in_use``, one bit that is high while
+any slot is in use. A clear also resets the high-water mark to the fill level.
+For ``stat_busy`` the framer counts the packets that it writes into the link
+FIFO. The link side counts the packets sent in Gray code, and that count is
+synchronized back to the core domain. ``stat_busy`` stays high while the two
+counts differ.
 
 Reader, crossbar and stations
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -490,10 +607,12 @@ side) to the other.
 Link timing
 -----------
 
-``link_fclk`` is ``link_clk`` inverted and delayed by a chain of delay cells in a
-``clock_delay`` wrapper ahead of its pad. The data path carries a clock tree
-leaf and a clock-to-output that the forwarded clock lacks, about 1.1 ns at the
-slow corner. With a 45% duty cycle and a delay D ahead of the pad, setup at the
+``link_fclk`` is ``link_clk`` inverted and delayed ahead of its pad by a
+``clock_delay`` wrapper, which holds an inverter, three delay cells and a
+buffer. The chain delays the clock by about 2.1 ns at the slow corner and
+0.9 ns at the fast corner. The data path carries a clock tree leaf and a
+clock-to-output that the forwarded clock lacks, about 1.1 ns at the slow
+corner. With a 45% duty cycle and a delay D ahead of the pad, setup at the
 receiver is 4.5 + D - 1.1 ns against the 4.0 ns required, less 0.3 ns of
 uncertainty and about 0.4 ns of 5% OCV on two 4.1 ns pad paths. D = 1 ns misses
 by about 0.3 ns, so D is about 2 ns at the slow corner. Hold at a 55% duty
