@@ -86,81 +86,87 @@ module lane_dispatch #(
 
   // Lane of each subband
   function automatic int band_lane(input int band);
+    int result;
     case (N_LANES)
       3: begin
         case (band)
-          LL2, HL1, HH2: return 0;
-          HL2, LH1: return 1;
-          default: return 2;
+          LL2, HL1, HH2: result = 0;
+          HL2, LH1: result = 1;
+          default: result = 2;
         endcase
       end
       5: begin
         case (band)
-          LL2, HL1: return 0;
-          HL2, LH1: return 1;
-          HH1: return 2;
-          LH2: return 3;
-          default: return 4;
+          LL2, HL1: result = 0;
+          HL2, LH1: result = 1;
+          HH1: result = 2;
+          LH2: result = 3;
+          default: result = 4;
         endcase
       end
       6: begin
         case (band)
-          HL1: return 0;
-          LH1: return 1;
-          HH1: return 2;
-          LL2, HL2: return 3;
-          LH2: return 4;
-          default: return 5;
+          HL1: result = 0;
+          LH1: result = 1;
+          HH1: result = 2;
+          LL2, HL2: result = 3;
+          LH2: result = 4;
+          default: result = 5;
         endcase
       end
       default: begin
         case (band)
-          LL2, HL1: return 0;
-          HL2, LH1: return 1;
-          LH2, HH1: return 2;
-          default: return 3;
+          LL2, HL1: result = 0;
+          HL2, LH1: result = 1;
+          LH2, HH1: result = 2;
+          default: result = 3;
         endcase
       end
     endcase
+    return result;
   endfunction
 
   // Context of each subband in its lane, in table order
   function automatic int band_context(input int band);
+    int result;
     case (N_LANES)
       3: begin
         case (band)
-          HL1, LH1, HH1: return 0;
-          HH2: return 2;
-          default: return 1;
+          HL1, LH1, HH1: result = 0;
+          HH2: result = 2;
+          default: result = 1;
         endcase
       end
       5: begin
         case (band)
-          LL2, HL2: return 1;
-          default: return 0;
+          LL2, HL2: result = 1;
+          default: result = 0;
         endcase
       end
       6: begin
         case (band)
-          HL2: return 1;
-          default: return 0;
+          HL2: result = 1;
+          default: result = 0;
         endcase
       end
       default: begin
         case (band)
-          LL2, HL2, LH2: return 1;
-          default: return 0;
+          LL2, HL2, LH2: result = 1;
+          default: result = 0;
         endcase
       end
     endcase
+    return result;
   endfunction
 
   // Subband of each lane context
   function automatic int context_band(input int lane, input int context_number);
-    for (int band = 0; band < BANDS; band++) begin
-      if (band_lane(band) == lane && band_context(band) == context_number) return band;
+    int result;
+    result = NO_BAND;
+    for (int band = BANDS - 1; band >= 0; band--) begin
+      if (band_lane(band) == lane && band_context(band) == context_number) result = band;
     end
-    return NO_BAND;
+    return result;
   endfunction
 
   function automatic int lane_contexts(input int lane);
@@ -442,23 +448,37 @@ module lane_dispatch #(
   for (genvar lane = 0; lane < N_LANES; lane++) begin : gen_lane
     localparam int CONTEXTS = lane_contexts(lane);
 
-    logic [1:0] choice;
+    logic [1:0]                      choice;
+    logic [CONTEXTS-1:0]             offer;
+    logic [CONTEXTS-1:0][2:0]        context_band_number;
+    logic [CONTEXTS-1:0][1:0]        context_slot;
+    logic [CONTEXTS-1:0]             context_first;
+    logic [CONTEXTS-1:0]             context_last;
+    logic [CONTEXTS-1:0]             context_close;
+    logic [CONTEXTS-1:0][3:0][17:0]  context_coef;
+    logic                            lane_valid;
 
+    // Gather the subbands of the lane
+    // Each subband number is taken as a parameter. A function call left in an
+    // index stays a call under line coverage in Verilator, which then reads
+    // the wide select at a stale index.
     for (genvar context_number = 0; context_number < CONTEXTS; context_number++) begin : gen_context
-      assign band_taken[context_band(lane, context_number)] = grp_valid[lane]
-                                                             && grp_ready[lane]
-                                                             && choice == 2'(context_number);
+      localparam int BAND = context_band(lane, context_number);
+
+      assign band_taken[BAND] = lane_valid && grp_ready[lane] && choice == 2'(context_number);
+      assign offer[context_number] = band_offer[BAND];
+      assign context_band_number[context_number] = 3'(BAND);
+      assign context_slot[context_number] = band_slot[BAND];
+      assign context_first[context_number] = band_first[BAND];
+      assign context_last[context_number] = band_last[BAND];
+      assign context_close[context_number] = band_close[BAND];
+      assign context_coef[context_number] = band_coef[BAND];
     end
 
     if (CONTEXTS == 1) begin : gen_single
       assign choice = 2'd0;
     end else begin : gen_turns
-      logic [CONTEXTS-1:0] offer;
-      logic [1:0]          choice_next;
-
-      for (genvar context_number = 0; context_number < CONTEXTS; context_number++) begin : gen_offer
-        assign offer[context_number] = band_offer[context_band(lane, context_number)];
-      end
+      logic [1:0] choice_next;
 
       // Pick the next context with a group after the current one
       always_comb begin
@@ -475,27 +495,41 @@ module lane_dispatch #(
     end
 
     // Drive the lane from the chosen queue
+    logic [2:0]       lane_band;
+    logic [1:0]       lane_slot;
+    logic             lane_first;
+    logic             lane_last;
+    logic             lane_close;
+    logic [3:0][17:0] lane_coef;
+
     always_comb begin
-      grp_valid[lane] = 1'b0;
-      grp_band[lane] = '0;
-      grp_slot[lane] = '0;
-      grp_first[lane] = 1'b0;
-      grp_last[lane] = 1'b0;
-      grp_close[lane] = 1'b0;
-      grp_coef[lane] = '0;
+      lane_valid = 1'b0;
+      lane_band = '0;
+      lane_slot = '0;
+      lane_first = 1'b0;
+      lane_last = 1'b0;
+      lane_close = 1'b0;
+      lane_coef = '0;
       for (int context_number = 0; context_number < CONTEXTS; context_number++) begin
         if (choice == 2'(context_number)) begin
-          grp_valid[lane] = band_offer[context_band(lane, context_number)];
-          grp_band[lane] = 3'(context_band(lane, context_number));
-          grp_slot[lane] = band_slot[context_band(lane, context_number)];
-          grp_first[lane] = band_first[context_band(lane, context_number)];
-          grp_last[lane] = band_last[context_band(lane, context_number)];
-          grp_close[lane] = band_close[context_band(lane, context_number)];
-          grp_coef[lane] = band_coef[context_band(lane, context_number)];
+          lane_valid = offer[context_number];
+          lane_band = context_band_number[context_number];
+          lane_slot = context_slot[context_number];
+          lane_first = context_first[context_number];
+          lane_last = context_last[context_number];
+          lane_close = context_close[context_number];
+          lane_coef = context_coef[context_number];
         end
       end
     end
 
+    assign grp_valid[lane] = lane_valid;
+    assign grp_band[lane] = lane_band;
+    assign grp_slot[lane] = lane_slot;
+    assign grp_first[lane] = lane_first;
+    assign grp_last[lane] = lane_last;
+    assign grp_close[lane] = lane_close;
+    assign grp_coef[lane] = lane_coef;
     assign grp_context[lane] = choice;
   end
 

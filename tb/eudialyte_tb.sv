@@ -385,8 +385,14 @@ module eudialyte_tb;
   // Run 2: one sample per core cycle
   task automatic run_rate();
     int offered;
+    int exact;
     int figure;
     int flags;
+    int lossy_before;
+    int missing_before;
+    int samples_before;
+    int lossy;
+    int missing;
     u_receiver.allow_loss = 1'b1;
     load_case("rate", 0, 0);
     send_settings(1024, 24);
@@ -394,7 +400,8 @@ module eudialyte_tb;
     wait_idle("rate", 400.0);
     u_receiver.close_expected();
     offered = u_driver.samples_sent;
-    figure = int'((longint'(u_receiver.exact_samples) * 1000) / longint'(offered));
+    exact = u_receiver.exact_samples;
+    figure = int'((longint'(exact) * 1000) / longint'(offered));
     $display("FIGURE samples_per_kcycle %0d", figure);
     flags = (u_receiver.precincts_lossy != 0 ? SEGMENT_CUT : 0) |
             (u_receiver.precincts_missing != 0 ? PRECINCT_DROPPED : 0);
@@ -405,8 +412,32 @@ module eudialyte_tb;
       fail($sformatf("markers count %0d drops, %0d precincts missing", u_receiver.marker_dropped_total,
                      u_receiver.precincts_missing));
     end
-    pass($sformatf("%0d of %0d samples in bit-exact precincts at pix_clk %0.3f ns", u_receiver.exact_samples,
-                   offered, pix_period));
+    note($sformatf("%0d of %0d samples in bit-exact precincts", u_receiver.exact_samples, offered));
+
+    // Send noise at the same rate
+    // The link falls behind, but no lane may lose a group.
+    send_command(CLEAR);
+    lossy_before = u_receiver.precincts_lossy;
+    missing_before = u_receiver.precincts_missing;
+    samples_before = u_receiver.missing_samples;
+    load_case("workload", 32768, 1);
+    send_settings(1024, 24);
+    send_frame("workload", 32768);
+    wait_idle("rate noise", 400.0);
+    u_receiver.close_expected();
+    lossy = u_receiver.precincts_lossy - lossy_before;
+    missing = u_receiver.precincts_missing - missing_before;
+    note($sformatf("noise frame: %0d precincts with cut segments, %0d dropped", lossy, missing));
+    flags = (lossy != 0 ? SEGMENT_CUT : 0) | (missing != 0 ? PRECINCT_DROPPED : 0);
+    read_status("rate noise");
+    check_status("rate noise", 1, 1024, 24, DEFAULT_ALARM, DEFAULT_CLEAR, 0, flags,
+                 u_receiver.missing_samples - samples_before, missing);
+    if (u_receiver.marker_dropped_total != u_receiver.precincts_missing) begin
+      fail($sformatf("markers count %0d drops, %0d precincts missing", u_receiver.marker_dropped_total,
+                     u_receiver.precincts_missing));
+    end
+    pass($sformatf("%0d of %0d samples in bit-exact precincts at pix_clk %0.3f ns, then a noise frame",
+                   exact, offered, pix_period));
   endtask
 
   // Run 3: frame edges, with pairs that differ only in the bottom row
@@ -928,16 +959,39 @@ module eudialyte_tb;
     int rises_before;
     int flags;
     u_receiver.allow_loss = 1'b1;
-    load_case("workload", 0, 0);
-    send_settings(1024, 24);
-    rises_before = u_monitor.alarm_rises;
+    u_driver.load_image({CASES, "workload.img.hex"}, 0);
+
+    // Cut a frame short behind two status packets
+    // The packets hold its truncated header, so the cut precinct gives back its
+    // pages only after the next frame has taken pages of its own.
     link_stall = 1'b1;
+    send_command(REQUEST);
+    send_command(REQUEST);
+    send_settings(1024, 24);
+    u_driver.load_rows({CASES, "workload.rows.hex"});
+    u_driver.frame_begin();
+    u_driver.idle(ROW_GAP);
+    u_driver.send_rows(0, 0, 4, ROW_GAP);
+    u_driver.frame_end();
+    u_driver.idle(ROW_GAP);
+    u_receiver.expect_truncated(0, 0, 1024, 24);
+    u_receiver.load_expected({CASES, "workload.exp.hex"}, 1);
+
+    rises_before = u_monitor.alarm_rises;
     fork
       send_frame("workload", 0);
       begin
         wait (u_driver.row_count == 13);
         link_stall = 1'b0;
         note("link resumed after 13 rows");
+
+        // Fill the buffer again, with every page of the cut precinct free
+        wait (u_driver.row_count == 17);
+        link_stall = 1'b1;
+        note("link stalled again after 17 rows");
+        wait (u_driver.row_count == 23);
+        link_stall = 1'b0;
+        note("link resumed after 23 rows");
       end
     join
     wait_idle("pagecut", 400.0);
@@ -951,15 +1005,15 @@ module eudialyte_tb;
     note($sformatf("stat_alarm rose at %0.1f ns, row 10 ran from %0.1f to %0.1f ns", u_monitor.alarm_rise_time[rises_before],
                    u_driver.row_time[10], u_driver.row_time[11]));
     if (u_monitor.alarm_rise_time[rises_before] >= u_driver.row_time[11]) fail("stat_alarm rose after the cuts");
-    flags = SEGMENT_CUT | (u_receiver.precincts_missing != 0 ? PRECINCT_DROPPED : 0);
+    flags = SEGMENT_CUT | TRUNCATED | (u_receiver.precincts_missing != 0 ? PRECINCT_DROPPED : 0);
     read_status("pagecut");
-    check_status("pagecut", 0, 1024, 24, DEFAULT_ALARM, DEFAULT_CLEAR, 0, flags, u_receiver.missing_samples,
-                 u_receiver.precincts_missing);
+    check_status("pagecut", 1, 1024, 24, DEFAULT_ALARM, DEFAULT_CLEAR, 0, flags,
+                 u_receiver.missing_samples + (DEFAULT_HEIGHT - 4) * 1024, u_receiver.precincts_missing);
     if (int'(status[7]) != 128) fail($sformatf("high-water mark %0d pages with segments cut", status[7]));
     if (stat_alarm) fail("stat_alarm still high after the link drained");
     send_command(CLEAR);
     read_status("pagecut cleared");
-    check_status("pagecut cleared", 0, 1024, 24, DEFAULT_ALARM, DEFAULT_CLEAR, 0, 0, 0, 0);
+    check_status("pagecut cleared", 1, 1024, 24, DEFAULT_ALARM, DEFAULT_CLEAR, 0, 0, 0, 0);
     pass($sformatf("%0d precincts with cut segments match the whole ones as far as they go, flags as specified",
                    u_receiver.precincts_lossy));
   endtask
