@@ -8,8 +8,10 @@ TOP := eudialyte
 LANE_RESULTS := $(call flow_results,$(LANE))
 TOP_RESULTS := $(call flow_results,$(TOP))
 SCRIPTS := flow/scripts
+LANE_VIEWS := $(LANE_RESULTS)/$(LANE).lef $(foreach corner,slow typ fast,$(LANE_RESULTS)/$(LANE)_$(corner).lib)
 
-.PHONY: lane-synth lane-place lane-views top-synth top-place floorplan-check
+.PHONY: lane-synth lane-place lane-route lane-gds lane-views top-synth top-place top-route top-gds eco
+.PHONY: signoff-lane signoff-top signoff floorplan-check
 .DEFAULT_GOAL := top-place
 
 # Each flow step takes NUM_CORES threads of its own, and the levels build in
@@ -33,13 +35,20 @@ LANE_STAGES := $(addprefix $(BUILD_DIR)/$(LANE)/stamps/,2_1_floorplan 3_3_place_
 $(eval $(call stage_inputs,$(LANE),2_1_floorplan,flow/$(LANE)/config.mk $(SCRIPTS)/make_tracks.tcl $(SCRIPTS)/routing_layers.tcl $(SCRIPTS)/lane_pins.tcl $(SCRIPTS)/scan_replace.tcl $(SCRIPTS)/scan_ports.tcl))
 $(eval $(call stage_inputs,$(LANE),3_3_place_gp,$(SCRIPTS)/scan_stitch.tcl))
 $(eval $(call stage_inputs,$(LANE),3_5_place_dp,$(SCRIPTS)/placement_report.tcl))
+LANE_ROUTE_STAGES := $(addprefix $(BUILD_DIR)/$(LANE)/stamps/,4_1_cts 5_1_grt)
+$(eval $(call stage_inputs,$(LANE),4_1_cts,$(SCRIPTS)/post_cts.tcl))
+$(eval $(call stage_inputs,$(LANE),5_1_grt,$(SCRIPTS)/routing_capacity.tcl))
 
+$(eval $(call stage_inputs,$(TOP),1_synth,$(LANE_RESULTS)/$(LANE).lef))
 TOP_STAGES := $(addprefix $(BUILD_DIR)/$(TOP)/stamps/,2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 3_3_place_gp 3_5_place_dp)
 $(eval $(call stage_inputs,$(TOP),2_1_floorplan,flow/$(TOP)/config.mk $(SCRIPTS)/make_tracks.tcl $(SCRIPTS)/routing_layers.tcl $(SCRIPTS)/chip_plan.tcl $(SCRIPTS)/chip_size.tcl $(SCRIPTS)/pad_ring.tcl $(SCRIPTS)/chip_floorplan.tcl $(SCRIPTS)/scan_replace.tcl $(SCRIPTS)/scan_ports.tcl $(LANE_RESULTS)/cell_area.txt))
 $(eval $(call stage_inputs,$(TOP),2_2_floorplan_macro,$(SCRIPTS)/chip_macros.tcl))
 $(eval $(call stage_inputs,$(TOP),2_3_floorplan_tapcell,$(SCRIPTS)/chip_rows.tcl))
 $(eval $(call stage_inputs,$(TOP),3_3_place_gp,$(SCRIPTS)/chip_placement.tcl $(SCRIPTS)/scan_stitch.tcl $(LANE_RESULTS)/scan_chains.txt))
-$(eval $(call stage_inputs,$(TOP),3_5_place_dp,$(SCRIPTS)/placement_report.tcl))
+$(eval $(call stage_inputs,$(TOP),3_5_place_dp,$(SCRIPTS)/chip_legalize.tcl $(SCRIPTS)/placement_report.tcl))
+TOP_ROUTE_STAGES := $(addprefix $(BUILD_DIR)/$(TOP)/stamps/,4_1_cts 5_1_grt)
+$(eval $(call stage_inputs,$(TOP),4_1_cts,$(SCRIPTS)/chip_post_cts.tcl $(SCRIPTS)/link_balance.tcl $(SCRIPTS)/post_cts.tcl $(LANE_VIEWS)))
+$(eval $(call stage_inputs,$(TOP),5_1_grt,$(SCRIPTS)/routing_capacity.tcl))
 
 # Coder lane
 # Each level leaves its placed design as a DEF too, which open tools read.
@@ -49,21 +58,31 @@ lane-synth:
 
 lane-place: lane-synth $(LANE_STAGES)
 	$(call run_flow,$(LANE)) $(LANE_RESULTS)/3_place.odb $(LANE_RESULTS)/3_place.sdc
-	$(MAKE) --no-print-directory lane-views $(LANE_RESULTS)/3_place.def
+	$(MAKE) --no-print-directory $(LANE_RESULTS)/3_place.def $(LANE_RESULTS)/cell_area.txt
 
-# Views of the placed lane, one corner a session
-LANE_VIEWS := $(LANE_RESULTS)/$(LANE).lef $(LANE_RESULTS)/$(LANE)_slow.lib $(LANE_RESULTS)/$(LANE)_fast.lib
-lane-views: $(LANE_VIEWS) $(LANE_RESULTS)/cell_area.txt
+# Clock tree, routing and the final database
+lane-route: lane-place $(LANE_ROUTE_STAGES)
+	$(call run_flow,$(LANE)) $(LANE_RESULTS)/6_final.def
 
-$(LANE_VIEWS) &: $(LANE_RESULTS)/3_place.odb
-	$(call run_flow,$(LANE)) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=slow
-	$(call run_flow,$(LANE)) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=fast
+lane-gds: lane-route
+	$(call run_flow,$(LANE)) $(LANE_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory lane-views
+
+# Views of the routed lane, one corner a session
+# With several corners loaded, every view would get the slow corner's
+# clock-to-output and hide hold misses at the top.
+lane-views: $(LANE_VIEWS)
+
+$(LANE_VIEWS) &: $(LANE_RESULTS)/6_final.odb
+	$(call run_flow,$(LANE)) do-generate_abstract CORNERS=slow
+	$(call run_flow,$(LANE)) do-generate_abstract CORNERS=typ
+	$(call run_flow,$(LANE)) do-generate_abstract CORNERS=fast
 
 $(LANE_RESULTS)/cell_area.txt: $(LANE_RESULTS)/1_synth.odb scripts/cell_area.tcl
 	DESIGN_DB=$< AREA_FILE=$@ $(OPENROAD_EXE) -exit -no_splash scripts/cell_area.tcl
 
 # Chip top
-top-synth: lane-place
+top-synth: lane-gds $(BUILD_DIR)/$(TOP)/stamps/1_synth
 	$(call run_flow,$(TOP)) synthesis
 	$(call run_flow,$(TOP)) $(TOP_RESULTS)/1_synth.odb
 	$(MAKE) --no-print-directory $(TOP_RESULTS)/cell_area.txt
@@ -75,13 +94,129 @@ top-place: top-synth $(TOP_STAGES)
 	$(call run_flow,$(TOP)) $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc
 	$(MAKE) --no-print-directory $(TOP_RESULTS)/3_place.def
 
+# Clock tree, routing and the final database
+top-route: top-place $(TOP_ROUTE_STAGES)
+	$(call run_flow,$(TOP)) $(TOP_RESULTS)/6_final.def
+
 %/3_place.def: %/3_place.odb
 	ODB_FILE=$< DEF_FILE=$@ $(OPENROAD_EXE) -exit -no_splash $(FLOW_HOME)/scripts/write_def.tcl
 
+# Chip GDS
+# The flow's GDS holds the lane's. The kit's seal ring goes round the die,
+# Activ fill into the free room outside the cells, then the kit's metal fill
+# over the whole chip. The keep-out gets no fill below TopMetal1.
+KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+KIT_SCRIPTS := $(KIT_KLAYOUT)/tech/scripts
+kit_klayout = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz
+
+top-gds: top-route
+	$(call run_flow,$(TOP)) $(TOP_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory $(TOP_RESULTS)/$(TOP).gds
+
+%/$(TOP).gds: %/6_final.gds %/6_final.def $(SCRIPTS)/chip_fill.py
+	$(kit_klayout) -r $(KIT_SCRIPTS)/sealring.py -rd input=$< -rd output=$*/6_2_sealed.gds \
+	  $$(awk '/^DIEAREA/ {print "-rd width=" ($$7 - $$3) / 1000, "-rd height=" ($$8 - $$4) / 1000; exit}' $*/6_final.def)
+	python3 $(SCRIPTS)/chip_fill.py $*/6_2_sealed.gds $*/6_3_activ_fill.gds $*/6_final.def
+	$(kit_klayout) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$@ -rd no_activ $*/6_3_activ_fill.gds
+
+# Engineering change
+# Timing rounds on the routed chip, written as a flow variant of its own
+# whose final report and GDS are the flow's: one with the layout constraints,
+# one in scan shift for the test inputs' hold. The script's status is lost in
+# the flow's log pipe, so each round's database stands for it.
+ECO_RESULTS := $(BUILD_DIR)/$(TOP)/results/ihp-sg13g2/$(TOP)/eco
+run_eco = $(call run_flow,$(TOP)) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath $(SCRIPTS)/eco.tcl)
+
+eco: top-route
+	rm -f $(ECO_RESULTS)/6_0_eco.odb $(ECO_RESULTS)/6_1_fill.odb
+	$(run_eco) RUN_LOG_NAME_STEM=6_0_eco ECO_OUT=6_0_eco ECO_REPAIR=all \
+	  ECO_DB=$(TOP_RESULTS)/6_final.odb ECO_SDC=$(TOP_RESULTS)/6_1_fill.sdc
+	test -f $(ECO_RESULTS)/6_0_eco.odb
+	$(run_eco) RUN_LOG_NAME_STEM=6_0_eco_shift ECO_OUT=6_1_fill ECO_REPAIR=hold \
+	  ECO_DB=$(ECO_RESULTS)/6_0_eco.odb ECO_SDC=$(abspath constraints/$(TOP)_shift.sdc)
+	test -f $(ECO_RESULTS)/6_1_fill.odb
+	cp $(ECO_RESULTS)/6_0_eco.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(call run_flow,$(TOP)) FLOW_VARIANT=eco do-6_report do-gds
+	$(MAKE) --no-print-directory $(ECO_RESULTS)/$(TOP).gds
+
+# Sign-off
+# Each level's run keeps its reports under build/signoff. The full run
+# rebuilds both levels to the ECO's GDS, checks the floorplan on the final
+# layout and runs the sign-off command on each level, lane first.
+SIGNOFF_OUT := build/signoff
+
+signoff-lane:
+	signoff run signoff/$(LANE).toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/$(LANE)
+
+signoff-top:
+	signoff run signoff/$(TOP).toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/$(TOP)
+
+signoff: eco
+	status=0; \
+	$(MAKE) --no-print-directory floorplan-check FLOORPLAN_DB=$(ECO_RESULTS)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory signoff-lane || status=1; \
+	$(MAKE) --no-print-directory signoff-top || status=1; \
+	exit $$status
+
 # Floorplan and scan targets
+FLOORPLAN_DB ?= $(TOP_RESULTS)/3_place.odb
 floorplan-check:
-	FLOORPLAN_DB=$(TOP_RESULTS)/3_place.odb \
+	FLOORPLAN_DB=$(FLOORPLAN_DB) \
 	TOP_AREA_FILE=$(TOP_RESULTS)/cell_area.txt \
 	LANE_AREA_FILE=$(LANE_RESULTS)/cell_area.txt \
 	SCAN_BLOCK_LENGTH=$$(awk '/^chain/ {print $$4}' $(LANE_RESULTS)/scan_chains.txt) \
 	$(OPENROAD_EXE) -exit -no_splash scripts/check_floorplan.tcl
+
+# Own sign-off scripts
+# The netlist checks take CHIP_NETLIST and LANE_NETLIST, else the last stage
+# that each level reached, and write a stage's netlist from its database where
+# the flow left none.
+.PHONY: reset-xcheck scan-shift latency-netlist em-check
+
+reset-xcheck:
+	tests/reset_xcheck/run.sh
+
+scan-shift:
+	CHIP_NETLIST=$(CHIP_NETLIST) LANE_NETLIST=$(LANE_NETLIST) tests/scan_shift/run.sh
+
+latency-netlist:
+	CHIP_NETLIST=$(CHIP_NETLIST) LANE_NETLIST=$(LANE_NETLIST) tests/latency/run_netlist.sh
+
+em-check:
+	tests/em_check/run.sh
+	scripts/em_check.sh $(LANE) $(TOP)
+
+# Continuous integration
+# The placed-design check reads each level's placed database with the flow's
+# own constraints and the slow corner's Liberty, both as the flow sets them.
+.PHONY: check-placed equiv early ci
+
+define check_placed
+settings=$$($(call run_flow,$(1)) print-SDC_FILE print-SLOW_LIB_FILES); \
+PLACED_DB=$(call flow_results,$(1))/3_place.odb \
+PLACED_SDC=$$(echo "$$settings" | sed -n 's/^SDC_FILE: //p') \
+PLACED_LIBS="$$(echo "$$settings" | sed -n 's/^SLOW_LIB_FILES: //p')" \
+$(OPENROAD_EXE) -exit -no_splash scripts/check_placed.tcl
+endef
+
+check-placed:
+	@status=0; \
+	$(call check_placed,$(LANE)) || status=1; \
+	$(call check_placed,$(TOP)) || status=1; \
+	exit $$status
+
+equiv:
+	status=0; \
+	tools/equiv.sh $(LANE) || status=1; \
+	tools/equiv.sh $(TOP) || status=1; \
+	exit $$status
+
+early:
+	status=0; \
+	signoff run signoff/$(LANE).toml -j $(NUM_CORES) --early $(LANE_RESULTS)/3_place.def --out $(SIGNOFF_OUT)/early_$(LANE) || status=1; \
+	signoff run signoff/$(TOP).toml -j $(NUM_CORES) --early $(TOP_RESULTS)/3_place.def --out $(SIGNOFF_OUT)/early_$(TOP) || status=1; \
+	exit $$status
+
+ci:
+	$(if $(filter command line,$(origin NUM_CORES)),NUM_CORES=$(NUM_CORES)) .ci/run

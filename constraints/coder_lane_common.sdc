@@ -23,3 +23,6 @@ set_input_delay {*}$outside -max [expr {0.4 * $lane_period}] $lane_inputs
 set_input_delay {*}$outside -min 0.0 $lane_inputs
 set_output_delay {*}$outside -max [expr {0.4 * $lane_period}] $lane_outputs
 set_output_delay {*}$outside -min 0.0 $lane_outputs
+
+# Loads at the lane's edge: the top's gates and their wires
+set_load 0.01 $lane_outputs

@@ -45,14 +45,22 @@ set status_outputs [get_ports {stat_alarm stat_error stat_busy}]
 set_output_delay -clock core_clk -max -3.3 $status_outputs
 set_output_delay -clock core_clk -min 0.0 $status_outputs
 
+# Anchor link_ready to its synchronizer's clock, so that its first stage is
+# an endpoint; the maximum delay below bounds it as asynchronous
+set_input_delay -clock link_clk 0.0 [get_ports link_ready]
+
 # Bound the asynchronous inputs to one core period: rst_n asserts every
 # domain at once and link_ready only feeds a synchronizer
 set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n link_ready}]
 # Asynchronous inputs have no hold relation to any clock
 set_false_path -hold -from [get_ports {rst_n link_ready}]
 
-# Scan outputs carry no data outside the test modes
-set_false_path -to [get_ports {scan_out[*]}]
+# Scan pins at tester timing, also in functional mode where they are idle
+set scan_inputs [get_ports {scan_in[*] scan_en}]
+set_input_delay -clock core_clk -max 2.0 $scan_inputs
+set_input_delay -clock core_clk -min 0.0 $scan_inputs
+set_output_delay -clock core_clk -max 0.0 [get_ports {scan_out[*]}]
+set_output_delay -clock core_clk -min 0.0 [get_ports {scan_out[*]}]
 
 # Bound each clock domain crossing to one core period, because Gray pointers
 # and two-stage synchronizers need the data settled within one period of the

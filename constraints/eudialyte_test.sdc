@@ -13,8 +13,8 @@ set_case_analysis 1 [get_ports test_mode]
 source [file join [file dirname [info script]] eudialyte_common.sdc]
 
 # Tester strobes: a quarter period each side for the scan and data pins
-set test_inputs [get_ports {scan_in[*] pix_data[*] pix_line pix_frame pix_pkt link_ready}]
-set test_outputs [get_ports {scan_out[*] link_data[*] link_valid link_frame stat_alarm stat_error stat_busy}]
+set test_inputs [get_ports {scan_in[*] scan_en pix_data[*] pix_line pix_frame pix_pkt link_ready}]
+set test_outputs [get_ports {scan_out[*] link_data[*] link_valid link_frame link_fclk stat_alarm stat_error stat_busy}]
 set_input_delay -clock core_clk -max 5.0 $test_inputs
 set_input_delay -clock core_clk -min 0.0 $test_inputs
 set_output_delay -clock core_clk -max 5.0 $test_outputs

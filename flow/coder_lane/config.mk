@@ -40,6 +40,24 @@ export POST_GLOBAL_PLACE_TCL = $(SCRIPTS)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(SCRIPTS)/placement_report.tcl
 export SCAN_CHAINS = 1
 
+# Clock tree
+# Liberty's fanout limit of 8 binds the tree too, so leaf clusters hold at
+# most eight registers.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 160
+export SKIP_CTS_REPAIR_TIMING = 1
+export LAYOUT_SDC_FILE = $(SDC_FILE)
+export POST_CTS_TCL = $(SCRIPTS)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.05
+
 # Routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(SCRIPTS)/routing_capacity.tcl
+
+# Fill cells
+# Decap cells break the Metal1 spacing rule next to some cells.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# Reports
+export SKIP_REPORT_METRICS = 1

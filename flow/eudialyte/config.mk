@@ -14,7 +14,7 @@ export SYNTH_BLACKBOXES = coder_lane
 export SDC_FILE = $(PROJECT_DIR)/constraints/eudialyte_flow.sdc
 export SDC_READ_DIR = /opt/signoff
 
-# Views of the placed lane
+# Views of the routed lane
 LANE_RESULTS ?= $(PROJECT_DIR)/build/flow/coder_lane/results/ihp-sg13g2/coder_lane/base
 export LANE_CELL_AREA = $(shell awk '/^cell_area_um2/ {print $$2}' $(LANE_RESULTS)/cell_area.txt 2>/dev/null)
 export SCAN_BLOCK_LENGTH = $(shell awk '/^chain/ {print $$4}' $(LANE_RESULTS)/scan_chains.txt 2>/dev/null)
@@ -30,7 +30,8 @@ export ADDITIONAL_LEFS = $(PLATFORM_LIB)/lef/sg13g2_io.lef \
                          $(LANE_RESULTS)/coder_lane.lef
 export ADDITIONAL_GDS = $(PLATFORM_LIB)/gds/sg13g2_io.gds \
                         $(PLATFORM_LIB)/gds/bondpad_70x70.gds \
-                        $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
+                        $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds) \
+                        $(LANE_RESULTS)/6_final.gds
 
 # Corners
 export CORNERS = slow fast
@@ -67,9 +68,34 @@ export FASTROUTE_TCL = $(SCRIPTS)/routing_layers.tcl
 export PLACE_DENSITY = 0.60
 export PRE_GLOBAL_PLACE_TCL = $(SCRIPTS)/chip_placement.tcl
 export POST_GLOBAL_PLACE_TCL = $(SCRIPTS)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(SCRIPTS)/chip_legalize.tcl
 export POST_DETAIL_PLACE_TCL = $(SCRIPTS)/placement_report.tcl
 export SCAN_CHAINS = 4
+
+# Clock tree
+# Liberty's fanout limit of 8 binds the tree too, so leaf clusters hold at
+# most eight registers. Unbounded, the tree builder spends about 1 ns of skew
+# between the gated branches and the rest, so the skew is held to 0.25 ns. A
+# root buffer distance only deepened this tree (23 levels against 13), so the
+# builder places the root buffers itself. Clock nets keep the default rule,
+# since wider spacing on 160 mm of tree wire overflowed global routing. The
+# SRAM inputs need 0.1 ns of hold margin.
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.25 -apply_ndr none
+export SKIP_CTS_REPAIR_TIMING = 1
+export LAYOUT_SDC_FILE = $(SDC_FILE)
+export POST_CTS_TCL = $(SCRIPTS)/chip_post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.1
 
 # Routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(SCRIPTS)/chip_global_route.tcl
+
+# Fill cells
+# Decap cells break the Metal1 spacing rule next to some cells.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# Reports
+# Timing reports from a port through the clock muxes do not end, so the
+# stages leave out their metrics.
+export SKIP_REPORT_METRICS = 1

@@ -5,8 +5,8 @@ source [file join [file dirname [info script]] chip_plan.tcl]
 # Channel density
 # Cap the cell density in each channel between two facing SRAMs, so that the
 # buses along the channel and the wires into the pin edges keep their room.
-set ::channel_density 50
-set ::channel_reach 150.0
+set ::channel_density [expr { round(100 * [plan_rule channel_density]) }]
+set ::channel_reach 300.0
 
 proc limit_channels { } {
   set block [ord::get_db_block]

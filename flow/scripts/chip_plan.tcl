@@ -12,8 +12,10 @@ set ::plan_rules {
   horizontal_pitch 0.42
   vertical_pitch 0.48
   channel_layers 2
-  track_share 0.7
+  vertical_share 0.6
+  horizontal_share 0.675
   region_density 0.6
+  channel_density 0.5
   row_height 3.78
   site_width 0.48
 }
@@ -65,6 +67,20 @@ set ::supply_pad_masters {
   vss sg13g2_IOPadVss
   iovdd sg13g2_IOPadIOVdd
   iovss sg13g2_IOPadIOVss
+}
+
+# Gap between the pad ring and the core
+# The core starts on a grid of 63 sites beyond the pads and their clearance.
+proc pad_ring_edge { } {
+  return [expr { $::env(IO_BONDPAD_SIZE) + $::env(IO_SEALRING_OFFSET) + $::env(IO_LENGTH) }]
+}
+
+proc core_offset { } {
+  return [snap_up [expr { [pad_ring_edge] + [plan_rule pad_clearance] }] [expr { 63 * [plan_rule site_width] }]]
+}
+
+proc pad_gap { } {
+  return [expr { [core_offset] - [pad_ring_edge] }]
 }
 
 # Keep-out box
@@ -136,26 +152,37 @@ proc pin_wires { inst { direction "" } } {
 }
 
 # Channel size from its wires
-proc channel_size { wires pitch step } {
-  set routed [expr { $wires * $pitch / ([plan_rule channel_layers] * [plan_rule track_share]) }]
+# Global routing leaves free half of Metal2 and 85% of Metal4 (vertical), half
+# of Metal3 and 85% of Metal5 (horizontal), so a channel counts on the mean of
+# those shares of its tracks. Vertical channels count on less, since Metal2
+# also carries the cells' pin access.
+proc channel_size { wires pitch share step } {
+  set routed [expr { $wires * $pitch / ([plan_rule channel_layers] * $share) }]
   return [snap_up [expr { max($routed, [plan_rule min_channel]) }] $step]
 }
 
 proc channel_height { wires } {
-  return [channel_size $wires [plan_rule horizontal_pitch] [plan_rule row_height]]
+  return [channel_size $wires [plan_rule horizontal_pitch] [plan_rule horizontal_share] [plan_rule row_height]]
 }
 
 # Cell area of some units
 # Only registers keep their unit's name in the flat netlist, so a unit's
-# area is its share of the registers times the mean area per register.
+# area is its share of the registers times the mean area per register. The
+# netlist counts as synthesized: scan flops at the size of their plain twins
+# and without the tie cells that the floorplan adds, so that sizing and macro
+# placement see the same figures.
 proc unit_area { block patterns } {
+  set db [ord::get_db]
   set registers 0
   set unit_registers 0
   set area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if { ![$master isCore] } {
+    if { ![$master isCore] || [string match sg13g2_tie* [$master getName]] } {
       continue
+    }
+    if { [regexp {^sg13g2_s(df.*)$} [$master getName] -> plain] } {
+      set master [$db findMaster sg13g2_$plain]
     }
     set area [expr { $area + [um $block [$master getWidth]] * [um $block [$master getHeight]] }]
     if { [regexp {^sg13g2_s?df} [$master getName]] } {
@@ -205,7 +232,7 @@ proc plan_sizes { block } {
   foreach lane [dict get $macros lanes] {
     incr wires [pin_wires $lane]
   }
-  dict set sizes lane_channel [channel_size $wires [plan_rule vertical_pitch] [plan_rule site_width]]
+  dict set sizes lane_channel [channel_size $wires [plan_rule vertical_pitch] [plan_rule vertical_share] [plan_rule site_width]]
   dict set sizes lane_channel_wires $wires
 
   # Mouth channel under the lanes
@@ -219,10 +246,16 @@ proc plan_sizes { block } {
   dict set sizes mouth_channel_wires $wires
 
   # Row store channels
-  set wires [expr { [pin_wires [dict get $macros l1_store0]] + [pin_wires [dict get $macros l1_store1]] }]
-  dict set sizes l1_channel [channel_height $wires]
-  set wires [expr { [pin_wires [dict get $macros l2_store0]] + [pin_wires [dict get $macros l2_store1]] }]
-  dict set sizes l2_channel [channel_height $wires]
+  # Each channel holds the lifting that works its stores at the channel
+  # density, besides the wires of their pin edges. Logic left outside would
+  # reach the pins round a store, where the SRAMs leave no vertical layer.
+  foreach {level unit} {1 u_lifting_l1.u_vertical.* 2 u_lifting_l2.*} {
+    set store [dict get $macros l${level}_store0]
+    set wires [expr { [pin_wires $store] + [pin_wires [dict get $macros l${level}_store1]] }]
+    set store_width [lindex [master_size $block $store] 0]
+    set logic [expr { [unit_area $block [list $unit]] / ([plan_rule channel_density] * $store_width) + 2 * [plan_rule halo] }]
+    dict set sizes l${level}_channel [snap_up [expr { max([channel_height $wires], $logic) }] [plan_rule row_height]]
+  }
 
   # Logic regions beside the bank columns
   # The bucket manager spreads from the gap's mouths into the channels and
@@ -272,7 +305,10 @@ proc plan_layout { sizes width height } {
   set east_need [expr { max([plan_rule min_region], [dict get $sizes east_area] / ($density * $height)) }]
 
   # Row stores on the west side
-  set store_x [plan_rule west_strip]
+  # The strip for the pixel capture flops counts from the pads. The gap
+  # between the pads and the core routes on Metal2 alone, so it counts as half
+  # of its width for the wires that pass the stores' west ends.
+  set store_x [snap_up [expr { max($halo, [plan_rule west_strip] - [pad_gap] / [plan_rule channel_layers]) }] $site]
   set l1_low_y [snap_up $halo $row]
   set l1_high_y [snap_up [expr { $l1_low_y + $bank_height + $l1_channel }] $row]
   set l2_high_y [snap_down [expr { $height - $halo - $l2_height }] $row]

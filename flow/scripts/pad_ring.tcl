@@ -91,6 +91,34 @@ proc place_pad_ring { } {
   place_bondpad -bond $::env(IO_BONDPAD_NAME) -offset [list 5.0 [expr { -1.0 * $::env(IO_BONDPAD_SIZE) }]] \
     {*}$pads
   remove_io_rows
+  lower_signal_pins Metal5
+}
+
+# Signal port pins on Metal5
+# The port pins come on the bond pads' top layer, but signals stay at or below
+# Metal5, so each signal port's pin moves to the bond pad's Metal5 shape under
+# it. Supply ports keep theirs.
+proc lower_signal_pins { layer_name } {
+  set block [ord::get_db_block]
+  set layer [[[ord::get_db] getTech] findLayer $layer_name]
+  set moved 0
+  foreach bterm [$block getBTerms] {
+    if { [$bterm getSigType] in {POWER GROUND} } {
+      continue
+    }
+    foreach bpin [$bterm getBPins] {
+      set status [$bpin getPlacementStatus]
+      set boxes [lmap box [$bpin getBoxes] {list [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
+      odb::dbBPin_destroy $bpin
+      set pin [odb::dbBPin_create $bterm]
+      foreach box $boxes {
+        odb::dbBox_create $pin $layer {*}$box
+      }
+      $pin setPlacementStatus $status
+      incr moved
+    }
+  }
+  puts "Pad ring: $moved signal port pins on $layer_name"
 }
 
 place_pad_ring

@@ -5,6 +5,7 @@ source [file join [file dirname [info script]] scan_ports.tcl]
 set ::scan_band_um 40.0
 set ::scan_lockup_master sg13g2_dllrq_1
 set ::scan_tie_master sg13g2_tiehi
+set ::scan_buffer_master sg13g2_buf_2
 
 # Root of a clock pin
 # The root is the first driver that is not a buffer or inverter, so a clock
@@ -215,6 +216,7 @@ proc stitch_scan_chains { } {
   # Wire the chains
   set tie_master [$db findMaster $::scan_tie_master]
   set latch_master [$db findMaster $::scan_lockup_master]
+  set buffer_master [$db findMaster $::scan_buffer_master]
   set lockups 0
   set report {}
   for { set i 0 } { $i < $chain_count } { incr i } {
@@ -232,7 +234,7 @@ proc stitch_scan_chains { } {
         set name "scan_lockup_$lockups"
         set latch [odb::dbInst_create $block $latch_master $name]
         set tie [odb::dbInst_create $block $tie_master "${name}_tie"]
-        set tie_net [odb::dbNet_create $block "${name}_tie"]
+        set tie_net [odb::dbNet_create $block "${name}_high"]
         set latch_net [odb::dbNet_create $block "${name}_q"]
         [$tie findITerm L_HI] connect $tie_net
         [$latch findITerm RESET_B] connect $tie_net
@@ -256,11 +258,19 @@ proc stitch_scan_chains { } {
     }
 
     # Scan output
+    # A port without a pad gets a buffer of its own, since the port buffers
+    # went in before the chain reached it.
     lassign [scan_out_sink $block "scan_out$suffix"] kind sink
     set old [$sink getNet]
     if { $kind eq "bterm" } {
+      set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer$i"]
+      set port_net [odb::dbNet_create $block "scan_out_buffer${i}_x"]
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $port_net
+      $buffer setLocation {*}[[dict get $previous inst] getLocation]
+      $buffer setPlacementStatus PLACED
       $sink disconnect
-      $sink connect $net
+      $sink connect $port_net
     } else {
       attach $sink $net
     }
@@ -278,3 +288,6 @@ proc stitch_scan_chains { } {
 }
 
 stitch_scan_chains
+
+# Connect the supplies of the lockup latches, ties and buffers added above
+global_connect
