@@ -220,3 +220,31 @@ early:
 
 ci:
 	$(if $(filter command line,$(origin NUM_CORES)),NUM_CORES=$(NUM_CORES)) .ci/run
+
+# Layout picture of the README
+# doc/eudialyte.png is written by this target from the final layout.
+PICTURE_DEF ?= $(ECO_RESULTS)/6_final.def
+picture:
+	PICTURE_LEFS="$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_io.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef $(LANE_RESULTS)/coder_lane.lef" \
+	PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=$(abspath doc/eudialyte.png) PICTURE_PIXELS=480 \
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash scripts/layout_picture.tcl
+
+# Hand-off views
+# The chip's GDS, abstract, timing views, netlist and constraints, the lane's
+# views, the parasitics of the chip's sign-off run and the pad list.
+HANDOFF := build/handoff
+.PHONY: handoff picture
+handoff: eco
+	mkdir -p $(HANDOFF)
+	$(run_eco) do-generate_abstract ABSTRACT_SOURCE=6_final CORNERS=slow
+	$(run_eco) do-generate_abstract ABSTRACT_SOURCE=6_final CORNERS=fast
+	cp $(ECO_RESULTS)/$(TOP).gds $(ECO_RESULTS)/$(TOP).lef $(HANDOFF)/
+	cp $(ECO_RESULTS)/$(TOP)_slow.lib $(ECO_RESULTS)/$(TOP)_fast.lib $(HANDOFF)/
+	cp $(ECO_RESULTS)/6_final.v $(HANDOFF)/$(TOP).v
+	cp constraints/$(TOP)_*.sdc $(HANDOFF)/
+	cp $(LANE_RESULTS)/$(LANE).lef $(LANE_RESULTS)/$(LANE)_slow.lib $(LANE_RESULTS)/$(LANE)_fast.lib $(HANDOFF)/
+	cp $(LANE_RESULTS)/6_final.gds $(HANDOFF)/$(LANE).gds
+	for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	  cp $(SIGNOFF_OUT)/$(TOP)/parasitics/$$corner.spef $(HANDOFF)/$(TOP)_$$corner.spef || exit 1; \
+	done
+	DEF_FILE=$(ECO_RESULTS)/6_final.def PAD_LIST=$(HANDOFF)/pads.csv python3 scripts/pad_list.py
