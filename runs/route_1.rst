@@ -104,13 +104,55 @@ modes because their tester timing (0 ns minimum at the pin) meets a clock tree
 of about 1.6 ns at the capture flip-flops, and the flow repairs hold only in the
 functional clocks. Both are the next work.
 
-The decks were still running their
-extra rules when this record was written, and the markers found by then were
-the kit's bond pad against its I/O cell (``Pad.fR``, noted and not counted by
-sign-off), 306 markers of the minimum density rules on Metal2 to Metal5
-(``M2.d`` to ``M5.d``) and 25 of the fill density rules (``M2Fil.h`` and
-others). The fill step therefore needs another pass before the chip can pass
-DRC. The verdict of this run is recorded in ``signoff/pending``.
+The verdict was SIGNOFF FAIL. Placement, macros, grid, antennas, LVS, corners,
+clocks and size passed, and the router's checker found no violation. The
+failures, with what follows from each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - sign-off's line
+     - cause and next step
+   * - design, bench, coverage, mutants, goals
+     - ``Assigning to input/const variable: 'pix_data'``
+     - the pad macros took the kit's pad model, whose pad pin is an inout;
+       the configuration now names the project's pad models, and CI's function
+       run passes
+   * - gatesim, equiv, rtl, structure, crossings, power, ir
+     - ``Cannot add cell `\scan_lockup_0_tie' because a signal with the same
+       name was already created``
+     - the lockup latches' tie cells leave a net and a cell of one name in the
+       final netlist; the scan stitching must name them apart
+   * - parasitics
+     - ``11 of 39032 loaded nets have no or partial parasitics``
+     - the same tie nets
+   * - slack
+     - ``output_setup/func/slow_1p08V_125C: -1.1238 ns``,
+       ``hold/shift/slow_1p08V_125C: -1.6024 ns``
+     - see the table above
+   * - electrical
+     - ``u_pad_stat_error/pad 3.749 ns (at most 1.2)``
+     - the 16 mA status and scan pads into 10 pF; they need the 30 mA pad
+   * - routing
+     - ``top_layer: 54 nets above Metal5``
+     - the connection from each pad cell to its bond pad on TopMetal2
+   * - drc
+     - ``M2Fil.h: 10``, ``M3Fil.h: 5``, ``M2.j: 1``, ``GFil.g: 1`` and
+       others, 25 counted
+     - the fill does not reach the density rules; the kit's bond pad against
+       its I/O cell (``Pad.fR``) is noted and not counted
+   * - sdc, constrained, exceptions
+     - scan ports without delays in functional mode, ``link_fclk`` without an
+       output delay in the test modes, test-mode ports without budgets
+     - mended in the constraints and the configuration; CI's early run passes
+   * - levels, record
+     - the lane's run is older than the RTL; no recorded row
+     - a recorded run of both levels
+
+Figures of the chip's run: die 2,567 um square (6.59 mm2), core 3.38 mm2,
+utilization 60.0%, 30,752 cells synthesized (28,572 logic cells) and 42,576
+over both levels, clock skew 0.75 ns, port skew 0.098 ns.
 
 Not checked in these runs: the flat timing across the hierarchy and the DC
 electromigration check, which needs the chip's current files.
