@@ -147,10 +147,14 @@ foreach net [$block getNets] {
     }
   }
   set wire [$net getWire]
-  if { $wire ne "NULL" } {
-    foreach shape [$wire getShapes] {
+  if { $wire ne "NULL" && [inside_keepout [$wire getBBox]] } {
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin $wire
+    set shape [odb::dbShape]
+    while { [$shapes next $shape] } {
       if { [inside_keepout $shape] } {
         lappend intruders "wire of [$net getName]"
+        break
       }
     }
   }
@@ -558,9 +562,19 @@ proc core_side { port } {
   }
   return "NULL"
 }
+# Output of a buffer or inverter
+proc buffer_output { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
 # Next element on a scan net
 # A scan flop's SCD, a lockup latch's D or a lane's scan_in, also behind
-# buffers.
+# buffers and the inverter pairs that timing repair puts in.
 proc next_element { net visited { depth 0 } } {
   set buffers {}
   foreach iterm [$net getITerms] {
@@ -573,13 +587,13 @@ proc next_element { net visited { depth 0 } } {
     if { $pin eq "SCD" || ($pin eq "D" && [string match sg13g2_dl* $master]) || ($pin eq "scan_in" && [[$inst getMaster] isBlock]) } {
       return [list $inst $pin]
     }
-    if { $pin eq "A" && [regexp {^sg13g2_(buf|dlygate)} $master] } {
+    if { $pin eq "A" && [regexp {^sg13g2_(buf|dlygate|inv)} $master] } {
       lappend buffers $inst
     }
   }
   if { $depth < 6 } {
     foreach buffer $buffers {
-      set found [next_element [[$buffer findITerm X] getNet] $visited [expr { $depth + 1 }]]
+      set found [next_element [[buffer_output $buffer] getNet] $visited [expr { $depth + 1 }]]
       if { [lindex $found 0] ne "NULL" } {
         return $found
       }
@@ -598,8 +612,8 @@ proc reaches { net target { depth 0 } } {
   }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if { [[$iterm getMTerm] getName] eq "A" && [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]] } {
-      if { [reaches [[$inst findITerm X] getNet] $target [expr { $depth + 1 }]] } {
+    if { [[$iterm getMTerm] getName] eq "A" && [regexp {^sg13g2_(buf|dlygate|inv)} [[$inst getMaster] getName]] } {
+      if { [reaches [[buffer_output $inst] getNet] $target [expr { $depth + 1 }]] } {
         return 1
       }
     }
