@@ -29,7 +29,7 @@ something.
      - 0 (trial)
      - not routed
      - 68,365
-     - :doc:`place_1`
+     - Place 1
    * - place-1
      - eudialyte
      - detailed placement
@@ -39,7 +39,7 @@ something.
      - 992 (trial)
      - not routed
      - 701,231
-     - :doc:`place_1`
+     - Place 1
    * - route-1
      - coder_lane
      - GDS, sign-off
@@ -49,7 +49,7 @@ something.
      - 0
      - 0
      - 70,252
-     - :doc:`route_1`
+     - Route 1
    * - route-1
      - eudialyte
      - GDS
@@ -59,7 +59,7 @@ something.
      - 0
      - 0
      - see record
-     - :doc:`route_1`
+     - Route 1
    * - eco-1
      - eudialyte
      - ECO on the routed chip, sign-off
@@ -69,4 +69,14 @@ something.
      - 0
      - 0
      - see record
-     - :doc:`route_1`
+     - Route 1
+   * - signoff-4
+     - eudialyte
+     - sign-off of the ECO layout
+     - +0.552 (func)
+     - 0 (func)
+     - +0.058
+     - 14 to 17 (global route, free tracks left)
+     - 26 (density)
+     - 736,369
+     - Route 1

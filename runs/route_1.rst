@@ -154,5 +154,44 @@ Figures of the chip's run: die 2,567 um square (6.59 mm2), core 3.38 mm2,
 utilization 60.0%, 30,752 cells synthesized (28,572 logic cells) and 42,576
 over both levels, clock skew 0.75 ns, port skew 0.098 ns.
 
+Chip run 4
+----------
+
+A fourth whole run of the chip followed the fixes above and those of the flow:
+one ``sg13g2_dlygate4sd2_1`` and a ``sg13g2_buf_4`` ahead of each link output
+pad, a hold-only ECO round under the shift constraints, signal pins on the bond
+pads' Metal5, the lockup tie nets renamed, a buffer on the lane's
+``scan_out``, and the test-mode port budgets. It took 98 minutes, nearly all
+of it in the decks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 3
+     - run 4
+   * - setup, func, slow
+     - -1.124 ns (link outputs)
+     - +0.552 ns
+   * - hold, every mode, fast
+     - -1.602 ns (scan inputs)
+     - +0.058 ns
+   * - static IR drop
+     - not run
+     - 0.618%
+   * - power on the workload
+     - not run
+     - 110 mW, 56.6 mW of it in the pads
+   * - DRC markers counted
+     - 25
+     - 26 (density rules only)
+
+The run failed only on pending rows that no longer had a failure under them
+(gatesim, parasitics, electrical, power, ir, routing); those rows are removed.
+What remains open is in ``signoff/pending``: ``link_fclk`` as a data output in
+the test modes, the fill density, the lanes' ``scan_in`` in the equivalence
+checks, the lockup latches' allow entry, the crossing entries, the mutant score
+and the record.
+
 Not checked in these runs: the flat timing across the hierarchy and the DC
 electromigration check, which needs the chip's current files.
