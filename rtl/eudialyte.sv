@@ -499,7 +499,9 @@ module eudialyte (
     .ev_lane_overrun(ev_lane_overrun)
   );
 
-  // Coder lanes; their scan ports wait for the flow's chains
+  // Coder lanes
+  // Each lane's scan segment heads the chain of the same number, so its
+  // scan_in comes straight from the pad; the flow stitches the rest.
   for (genvar i = 0; i < N_LANES; i++) begin : gen_lane
     coder_lane u_coder_lane (
       .clk            (clk),
@@ -531,7 +533,7 @@ module eudialyte (
       .done_length    (done_length[i]),
       .done_cut       (done_cut[i]),
       .done_closed    (done_closed[i]),
-      .scan_in        (1'b0),
+      .scan_in        (scan_in_in[i]),
       .scan_out       (),
       .scan_en        (scan_en_in),
       .test_mode      (test_mode_in)

@@ -21,6 +21,12 @@ module reset_sync (
   end
 
   // Bypass in test mode: the pin drives the reset directly
-  assign rst_n_out = test_mode ? rst_n_in : stage2;
+  // A mux cell, so that functional mode cuts the pin off structurally too.
+  clock_mux u_bypass (
+    .clk0   (stage2),
+    .clk1   (rst_n_in),
+    .select (test_mode),
+    .clk_out(rst_n_out)
+  );
 
 endmodule

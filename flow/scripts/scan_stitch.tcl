@@ -166,8 +166,14 @@ proc stitch_scan_chains { } {
     lappend chains {}
     lappend chain_blocks {}
   }
-  set i 0
+  # Blocks in the order of their names, so that block i heads chain i
+  set named {}
   foreach element $blocks {
+    lappend named [list [[dict get $element inst] getName] $element]
+  }
+  set i 0
+  foreach entry [lsort -dictionary -index 0 $named] {
+    set element [lindex $entry 1]
     lset chain_blocks [expr { $i % $chain_count }] \
       [concat [lindex $chain_blocks [expr { $i % $chain_count }]] [list $element]]
     incr i
@@ -182,8 +188,11 @@ proc stitch_scan_chains { } {
     set members [lrange $ordered $next [expr { $next + $budget - 1 }]]
     incr next $budget
 
-    # Put each block beside its nearest flop
-    foreach element [lindex $chain_blocks $i] {
+    # Start the chain with its first block
+    # The RTL drives block i's scan_in from scan_in[i], so the block stays
+    # on the pad's net.
+    set chain_head [lrange [lindex $chain_blocks $i] 0 0]
+    foreach element [lrange [lindex $chain_blocks $i] 1 end] {
       set best 0
       set best_distance -1
       set position 0
@@ -198,6 +207,7 @@ proc stitch_scan_chains { } {
       }
       set members [linsert $members $best $element]
     }
+    set members [concat $chain_head $members]
 
     # End on no synchronizer's first stage
     set last [lindex $members end]

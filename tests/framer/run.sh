@@ -18,6 +18,8 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
   "$root/rtl/async_fifo.sv" \
   "$root/rtl/sync_cell.sv" \
   "$root/rtl/reset_sync.sv" \
+  "$root/rtl/clock_mux.sv" \
+  "$root/tb/cells/sg13g2_mux2_2.v" \
   "$root/rtl/clock_gate.sv" \
   "$root/rtl/clock_delay.sv" \
   "$root/tb/cells/sg13g2_slgcp_1.v" \

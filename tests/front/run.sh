@@ -51,7 +51,9 @@ for bench in $benches; do
         "$root/rtl/config_packet.sv" \
         "$root/rtl/async_fifo.sv" \
         "$root/rtl/sync_cell.sv" \
-        "$root/rtl/reset_sync.sv"
+        "$root/rtl/reset_sync.sv" \
+        "$root/rtl/clock_mux.sv" \
+        "$root/tb/cells/sg13g2_mux2_2.v"
       run receiver pixel_12p5 +pix_period=12.5 +core_phase=1.3 +seed=1
       run receiver pixel_8p695 +pix_period=8.695 +core_phase=3.9 +seed=2
       run receiver pixel_8p695_near +pix_period=8.695 +core_phase=0.75 +seed=3
