@@ -27,6 +27,10 @@ set_clock_uncertainty -hold 0.55 -from [get_clocks link_clk] -to [get_clocks lin
 
 # Functional clocking: the clock muxes pass the pixel and link pads
 set_case_analysis 0 [get_ports test_mode]
+# The same constant on the pad's core-side pin, so that analyses which stop
+# at the pad cell also see the reset synchronizers and clock muxes in
+# functional mode
+set_case_analysis 0 [get_pins u_pad_test_mode/p2c]
 
 source [file join [file dirname [info script]] eudialyte_common.sdc]
 

@@ -158,6 +158,51 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the layout flow after placement"
 
+# The stitching puts a lockup latch where a chain passes from one clock tree
+# to another
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "scan lockup latches, transparent while the clock is low, added by the chain stitching between clock trees"
+
+# Clock domain crossings, as the specification's clocks and resets section
+# describes them
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_pixel_receiver.u_fifo.wr_gray", "u_pixel_receiver.u_fifo.rd_gray", "u_pixel_receiver.u_fifo.wr_alive", "u_pixel_receiver.u_fifo.rd_alive", "u_output_framer.u_link_fifo.wr_gray", "u_output_framer.u_link_fifo.rd_gray", "u_output_framer.u_link_fifo.wr_alive", "u_output_framer.u_link_fifo.rd_alive", "u_output_framer.sent_gray"]
+stages = 2
+reason = "Gray-coded FIFO pointers, the packet count and each side's out-of-reset flag, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["link_ready"]
+stages = 2
+reason = "the receiver's ready pin is asynchronous and enters the link domain through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_pixel_receiver.u_fifo.storage", "u_output_framer.u_link_fifo.storage"]
+reason = "FIFO words, read only at the read pointer once the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n asserts every domain at once and is released in each through its own two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift", "capture"]
+reason = "test mode bypasses the reset synchronizers, so that the tester drives every register's reset directly and holds it inactive through shift and capture"
+
+[[crossing]]
+scheme = "static"
+from = ["u_output_framer.link_data*"]
+to = ["scan_out*"]
+modes = ["func"]
+reason = "a chain's last flip-flop drives its scan_out pad, which carries data only in the scan modes, where every domain runs on the test clock"
+
 # Tester strobes in the scan modes, a quarter of the 20 ns period, and the
 # idle scan pins in functional mode
 [[timing.port]]
@@ -166,7 +211,7 @@ modes = ["shift", "capture"]
 input_ns = [0.0, 5.0]
 
 [[timing.port]]
-name = ["scan_out*", "link_data*", "link_valid", "link_frame", "link_fclk", "stat_*"]
+name = ["scan_out*", "link_data*", "link_valid", "link_frame", "stat_*"]
 modes = ["shift", "capture"]
 output_ns = [0.0, 5.0]
 
