@@ -187,6 +187,25 @@ em-check:
 	tests/em_check/run.sh
 	scripts/em_check.sh $(LANE) $(TOP)
 
+# Flat timing
+# Each lane's routed netlist and parasitics stand in for its Liberty view, in
+# every mode at the slow and fast corner, one corner a session. The timer is
+# OpenSTA's own, because its clock reconvergence credit on the inverted
+# forwarded clock equals sign-off's, where the layout tool gave the link
+# outputs 55 ps less slack.
+.PHONY: flat-timing floorplan-record
+FLAT_TIMER ?= sta
+flat-timing:
+	FLAT_TIMER=$(FLAT_TIMER) scripts/flat_timing.sh
+
+# Floorplan record
+# doc/floorplan_record.rst is written by this target from the final layout,
+# with the bank read latency measured in RTL and on the routed netlist.
+RECORD_DEF ?= $(ECO_RESULTS)/6_final.def
+floorplan-record:
+	RECORD_DEF=$(RECORD_DEF) CHIP_NETLIST=$(CHIP_NETLIST) LANE_NETLIST=$(LANE_NETLIST) \
+	  scripts/floorplan_record.sh
+
 # Continuous integration
 # The placed-design check reads each level's placed database with the flow's
 # own constraints and the slow corner's Liberty, both as the flow sets them.
