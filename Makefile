@@ -144,19 +144,35 @@ eco: top-route
 # Each level's run keeps its reports under build/signoff. The full run
 # rebuilds both levels to the ECO's GDS, checks the floorplan on the final
 # layout and runs the sign-off command on each level, lane first.
+# SIGNOFF_ARGS=--record records the runs' figures in runs/signoff.csv.
 SIGNOFF_OUT := build/signoff
+SIGNOFF_ARGS ?=
 
 signoff-lane:
-	signoff run signoff/$(LANE).toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/$(LANE)
+	signoff run signoff/$(LANE).toml -j $(NUM_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/$(LANE)
 
 signoff-top:
-	signoff run signoff/$(TOP).toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/$(TOP)
+	signoff run signoff/$(TOP).toml -j $(NUM_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/$(TOP)
 
 signoff: eco
 	status=0; \
 	$(MAKE) --no-print-directory floorplan-check FLOORPLAN_DB=$(ECO_RESULTS)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory signoff-lane || status=1; \
 	$(MAKE) --no-print-directory signoff-top || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+# The project's own checks of what the sign-off command does not measure,
+# on the final layout and the sign-off runs' files
+.PHONY: own-checks
+own-checks:
+	status=0; \
+	$(MAKE) --no-print-directory reset-xcheck || status=1; \
+	$(MAKE) --no-print-directory scan-shift CHIP_NETLIST=$(ECO_RESULTS)/6_final.v LANE_NETLIST=$(LANE_RESULTS)/6_final.v || status=1; \
+	$(MAKE) --no-print-directory latency-netlist CHIP_NETLIST=$(ECO_RESULTS)/6_final.v LANE_NETLIST=$(LANE_RESULTS)/6_final.v || status=1; \
+	$(MAKE) --no-print-directory em-check || status=1; \
+	$(MAKE) --no-print-directory flat-timing || status=1; \
+	$(MAKE) --no-print-directory floorplan-record || status=1; \
 	exit $$status
 
 # Floorplan and scan targets

@@ -31,6 +31,10 @@ global_route -start_incremental
 if { $::env(ECO_REPAIR) eq "hold" } {
   repair_timing_helper -hold
 } else {
+  # Mend slew and load first
+  # Extracted wires can put a driver over its Liberty capacitance limit
+  # where the estimate before routing kept it under.
+  repair_design
   repair_timing_helper
 }
 detailed_placement
