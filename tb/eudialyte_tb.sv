@@ -354,6 +354,26 @@ module eudialyte_tb;
     if (u_monitor.alarm_rises != 0) fail($sformatf("%s: stat_alarm rose %0d times", where, u_monitor.alarm_rises));
   endtask
 
+  // Check the high-water mark of the expected precincts first to last, sent after a clear
+  // Every precinct holds all its pages at once before the reader frees any, and a
+  // lone precinct gives the mark exactly. A page with no data word is never taken.
+  task automatic check_high_water(input string where, input int first, input int last);
+    int most;
+    int total;
+    most = 0;
+    total = 0;
+    for (int k = first; k <= last; k++) begin
+      if (u_receiver.expected_pages(k) > most) most = u_receiver.expected_pages(k);
+      total += u_receiver.expected_pages(k);
+    end
+    read_status(where);
+    if (int'(status[7]) < most || int'(status[7]) > total || (first == last && int'(status[7]) != total)) begin
+      fail($sformatf("%s: high-water mark %0d pages, the precincts take %0d at most and %0d together", where,
+                     status[7], most, total));
+    end
+    note($sformatf("%s: high-water mark %0d pages, precincts of %0d to %0d", where, status[7], most, total));
+  endtask
+
   // Run 1: sustained workload
   task automatic run_workload();
     int high_water;
@@ -440,30 +460,35 @@ module eudialyte_tb;
                    exact, offered, pix_period));
   endtask
 
-  // Run 3: frame edges, with pairs that differ only in the bottom row
+  // Run 3: frame edges, with pairs that differ only in the bottom row, then a
+  // frame whose HL1 and HH1 segments end on the last data word of a page
   task automatic run_edges();
-    int width [8] = '{64, 64, 64, 64, 1024, 1024, 64, 64};
-    int height [8] = '{4, 4, 8, 8, 4, 4, 24, 24};
-    int base [8];
+    string name [9] = '{"edges_0", "edges_1", "edges_2", "edges_3", "edges_4", "edges_5", "edges_6", "edges_7",
+                        "pages_0"};
+    int width [9] = '{64, 64, 64, 64, 1024, 1024, 64, 64, 64};
+    int height [9] = '{4, 4, 8, 8, 4, 4, 24, 24, 4};
+    int first;
     int offset;
     offset = 0;
     jitter_enable = 1'b1;
-    for (int i = 0; i < 8; i++) begin
-      base[i] = offset;
-      load_case($sformatf("edges_%0d", i), offset, i);
-      offset += width[i] * height[i];
+    for (int i = 0; i < 9; i++) begin
+      first = u_receiver.expected_packets;
+      load_case(name[i], offset, i);
+      send_command(CLEAR);
       send_settings(width[i], height[i]);
-      send_frame($sformatf("edges_%0d", i), base[i]);
+      send_frame(name[i], offset);
+      offset += width[i] * height[i];
 
       // Drain first: a 1,024-wide precinct holds its slot for 40 us on the link
-      wait_drained($sformatf("edges_%0d", i), 100.0);
+      wait_drained(name[i], 100.0);
+      check_high_water(name[i], first, u_receiver.expected_packets - 1);
     end
     jitter_enable = 1'b0;
     expect_all_exact("edges");
     read_status("edges");
-    check_status("edges", 7, 64, 24, DEFAULT_ALARM, DEFAULT_CLEAR, 0, 0, 0, 0);
+    check_status("edges", 8, 64, 4, DEFAULT_ALARM, DEFAULT_CLEAR, 0, 0, 0, 0);
     expect_no_alarm("edges");
-    pass($sformatf("%0d precincts of 8 frames bit-exact, %0d words at most after link_ready fell",
+    pass($sformatf("%0d precincts of 9 frames bit-exact, high-water marks as coded, %0d words after link_ready fell",
                    u_receiver.precincts_exact, u_receiver.most_words_after_ready_fall));
   endtask
 

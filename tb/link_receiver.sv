@@ -213,6 +213,16 @@ module link_receiver #(
     expected_fill = offset + 14;
   endtask
 
+  // Pages that an expected precinct takes, 31 data words to a page
+  function automatic int expected_pages(input int k);
+    int pages;
+    pages = 0;
+    for (int band = 0; band < 7; band++) begin
+      pages += (int'(expected[expected_start[k] + 5 + band][11:0]) + 30) / 31;
+    end
+    return pages;
+  endfunction
+
   // Arrival time of an expected precinct, 0 while it is awaited
   function automatic realtime precinct_time(input int k);
     return expected_time[k];
