@@ -244,10 +244,11 @@ Normal operation:
 1. The dispatcher opens precinct p before its first coefficient. The bucket
    manager gives it a free slot, oldest first in the reader's queue.
 2. Each lane asks for the first page of a segment as soon as it starts to
-   code it. While word 30 of a page is being written and more data is
-   certain, it asks for the next page one cycle early. Otherwise it asks when
-   the next word finds the page full. A request is held until it is answered,
-   and pages are granted one per cycle.
+   code it. While word 30 of a page is being written, its write queue is
+   otherwise empty and the step is not a group's last coefficient, so that
+   more data is certain, it asks for the next page one cycle early. Otherwise
+   it asks when the next word finds the page full. A request is held until it
+   is answered, and pages are granted one per cycle.
 3. A lane reports a segment done once every word of it has been written into
    its bank. The precinct is finished when all seven segments are done.
 4. The reader takes the oldest finished precinct, reads its segments in the
@@ -444,7 +445,9 @@ Lane to bucket manager and crossbar
      - word address and data
    * - ``wr_idle``
      - 1
-     - from the crossbar: no word of this lane is queued or in flight
+     - from the crossbar: no word of this lane is queued or in flight; it
+       may show a word that was just handed over one cycle late, so the lane
+       also waits for a cycle without a transfer before it reports
    * - ``done_valid``, ``done_ready``
      - 1, 1
      - segment done report, with a registered ready given to one lane at a

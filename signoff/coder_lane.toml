@@ -6,6 +6,18 @@ synth = "build/flow/coder_lane/results/ihp-sg13g2/coder_lane/base/1_2_yosys.v"
 def = "build/flow/coder_lane/results/ihp-sg13g2/coder_lane/base/6_final.def"
 gds = "build/flow/coder_lane/results/ihp-sg13g2/coder_lane/base/6_final.gds"
 
+# Lane bench with the third context, full-range counts and every page offset,
+# which lane 0 of the chip never reaches
+[[extra_bench]]
+top = "coder_lane_tb"
+files = ["tests/lane/coder_lane_tb.sv"]
+plusargs = [
+  "+vectors=tests/cases/lane/mixed.txt +seed=1",
+  "+vectors=tests/cases/lane/offsets.txt +seed=2",
+  "+vectors=tests/cases/lane/mixed.txt +seed=3",
+  "+vectors=tests/cases/lane/offsets.txt +seed=4",
+]
+
 # Pads and SRAMs of the top bench, which tests the lane where it stands
 [[corner]]
 name = "slow_1p08V_125C"

@@ -2,10 +2,8 @@
 
 module coder_lane_tb;
 
-  localparam realtime HALF_PERIOD = 4.3475ns;
-  localparam int MAX_ERRORS = 10;
-  localparam int TEST_TIMEOUT = 400000;
   localparam int QUEUE_DEPTH = 4;
+  localparam int STALL_LIMIT = 3000;
 
   logic             clk;
   logic             rst_n;
@@ -38,7 +36,7 @@ module coder_lane_tb;
   logic             done_closed;
   logic             scan_out;
 
-  coder_lane u_coder_lane (
+  coder_lane dut (
     .clk            (clk),
     .rst_n          (rst_n),
     .grp_valid      (grp_valid),
@@ -74,8 +72,16 @@ module coder_lane_tb;
     .test_mode      (1'b0)
   );
 
-  initial clk = 1'b0;
-  always #(HALF_PERIOD) clk = ~clk;
+  real period_ns = 8.695;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk = 1'b0;
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
 
   // Vectors
   int test_ready[$];
@@ -84,6 +90,7 @@ module coder_lane_tb;
   int test_valid[$];
   int test_reset_at[$];
   int test_measure[$];
+  string test_name[$];
   int test_token_first[$];
   int test_token_end[$];
   int test_report_first[$];
@@ -104,6 +111,9 @@ module coder_lane_tb;
   int report_bits[$];
   int report_word_first[$];
   int report_word_count[$];
+  int report_early_first[$];
+  int report_early_count[$];
+  int early_page[$];
   logic [31:0] expected_word[$];
 
   // Bucket manager model
@@ -129,6 +139,13 @@ module coder_lane_tb;
   bit          bank_written [4096];
   bit          bank_accounted [4096];
   bit          idle_before;
+  bit          valid_before;
+
+  // Page request seen as word 30 went out
+  bit          page_fresh [128];
+  bit          page_early [128];
+  int          early_checked;
+  int          early_seen;
 
   // Report model
   bit          report_seen;
@@ -146,8 +163,12 @@ module coder_lane_tb;
   int          grant_delay;
   int          done_delay;
   int          valid_percent;
-  int          errors;
   longint      cycle;
+  longint      progress_cycle;
+  int          stall_group;
+  int          stall_page;
+  int          stall_write;
+  int          stall_done;
   longint      test_start_cycle;
   longint      first_token_cycle;
   longint      last_report_cycle;
@@ -157,14 +178,24 @@ module coder_lane_tb;
     return $urandom_range(99) < percent;
   endfunction
 
+  string       current_name = "setup";
+  bit          failed;
+
   task automatic fail(string message);
-    errors++;
-    $display("ERROR: cycle %0d: %s", cycle, message);
-    if (errors >= MAX_ERRORS) begin
-      $display("FAIL: coder lane bench stopped after %0d errors", errors);
-      $fatal(1, "coder lane bench failed");
-    end
+    if (failed) return;
+    failed = 1'b1;
+    $display("BENCH FAIL: %s: cycle %0d: %s", current_name, cycle, message);
+    $finish;
   endtask
+
+  // Watchdog
+  initial begin
+    real limit_ns;
+    wait (test_ready.size() > 0);
+    limit_ns = (20.0 * real'(token_context.size()) + 200000.0) * period_ns;
+    #(limit_ns);
+    fail($sformatf("watchdog after %0.0f us", limit_ns / 1000.0));
+  end
 
   // Read the vector file
   task automatic read_vectors(string path);
@@ -172,25 +203,30 @@ module coder_lane_tb;
     int kind;
     int code;
     int values [10];
+    string name;
     logic [31:0] word;
     int word_index;
 
     file = $fopen(path, "r");
-    if (file == 0) $fatal(1, "cannot open %s", path);
+    if (file == 0) begin
+      fail($sformatf("cannot open %s", path));
+      return;
+    end
     word_index = 0;
     forever begin
       code = $fscanf(file, "%d", kind);
       if (code != 1 || kind == 0) break;
       case (kind)
         1: begin
-          code = $fscanf(file, "%d %d %d %d %d %d %d", values[0], values[1], values[2],
-                         values[3], values[4], values[5], values[6]);
+          code = $fscanf(file, "%d %d %d %d %d %d %d %s", values[0], values[1], values[2],
+                         values[3], values[4], values[5], values[6], name);
           test_ready.push_back(values[1]);
           test_grant_delay.push_back(values[2]);
           test_done_delay.push_back(values[3]);
           test_valid.push_back(values[4]);
           test_reset_at.push_back(values[5]);
           test_measure.push_back(values[6]);
+          test_name.push_back(name);
           test_token_first.push_back(token_context.size());
           test_report_first.push_back(report_closed.size());
           test_none_first.push_back(none_request.size());
@@ -212,14 +248,16 @@ module coder_lane_tb;
           token_coef.push_back({18'(values[9]), 18'(values[8]), 18'(values[7]), 18'(values[6])});
         end
         4: begin
-          code = $fscanf(file, "%d %d %d %d %d", values[0], values[1], values[2], values[3],
-                         values[4]);
+          code = $fscanf(file, "%d %d %d %d %d %d", values[0], values[1], values[2], values[3],
+                         values[4], values[5]);
           report_closed.push_back(values[0]);
           report_band.push_back(values[1]);
           report_slot.push_back(values[2]);
           report_bits.push_back(values[3]);
           report_word_first.push_back(expected_word.size());
           report_word_count.push_back(values[4]);
+          report_early_first.push_back(early_page.size());
+          report_early_count.push_back(values[5]);
         end
         5: begin
           code = $fscanf(file, "%h", word);
@@ -227,12 +265,19 @@ module coder_lane_tb;
           word_index++;
           expected_word.push_back(word);
         end
+        6: begin
+          code = $fscanf(file, "%d", values[0]);
+          early_page.push_back(values[0]);
+        end
         9: begin
           test_token_end.push_back(token_context.size());
           test_report_end.push_back(report_closed.size());
           test_none_end.push_back(none_request.size());
         end
-        default: $fatal(1, "bad record kind %0d in %s", kind, path);
+        default: begin
+          fail($sformatf("bad record kind %0d in %s", kind, path));
+          break;
+        end
       endcase
     end
     $fclose(file);
@@ -245,6 +290,7 @@ module coder_lane_tb;
       free_pages.push_back(page);
       page_granted[page] = 1'b0;
       page_next_offset[page] = 0;
+      page_fresh[page] = 1'b0;
     end
     for (int address = 0; address < 4096; address++) begin
       bank_written[address] = 1'b0;
@@ -264,6 +310,7 @@ module coder_lane_tb;
     token_offered = 1'b0;
     word_held = 1'b0;
     idle_before = 1'b1;
+    valid_before = 1'b0;
   endtask
 
   // Free a page once its segment is checked
@@ -278,8 +325,19 @@ module coder_lane_tb;
     end
     page_granted[page] = 1'b0;
     page_next_offset[page] = 0;
+    page_fresh[page] = 1'b0;
     free_pages.push_back(page);
   endtask
+
+  function automatic bit early_planned(int index, int page_index);
+    int last;
+
+    last = report_early_first[index] + report_early_count[index];
+    for (int i = report_early_first[index]; i < last; i++) begin
+      if (early_page[i] == page_index) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
 
   function automatic bit none_planned(int test, int request);
     for (int i = test_none_first[test]; i < test_none_end[test]; i++) begin
@@ -386,6 +444,16 @@ module coder_lane_tb;
                        bank_word[address], expected_word[report_word_first[index] + i]));
       end
       bank_accounted[address] = 1'b1;
+
+      // Check the request for the next page against word 30
+      if (i % 31 == 30 && page_fresh[page]) begin
+        early_checked++;
+        if (page_early[page]) early_seen++;
+        if (page_early[page] != early_planned(index, i / 31)) begin
+          fail($sformatf("report %0d: page %0d: next page %s while word 30 went out", index, page,
+                         page_early[page] ? "asked for" : "not asked for"));
+        end
+      end
     end
     if (report_closed[index]) bank_accounted[page * 32 + 31] = 1'b1;
     release_page(page);
@@ -393,7 +461,14 @@ module coder_lane_tb;
 
   // Drive the inputs for one cycle
   task automatic drive(int test);
-    if (!token_offered) grp_valid = 1'b0;
+    if (!token_offered) begin
+      grp_valid = 1'b0;
+      grp_context = 2'($urandom);
+      grp_band = 3'($urandom);
+      grp_slot = 2'($urandom);
+      {grp_first, grp_last, grp_close} = 3'($urandom);
+      grp_coef = 72'({$urandom, $urandom, $urandom});
+    end
     if (!token_offered && token_cursor < test_token_end[test] && roll(valid_percent)) begin
       grp_valid = 1'b1;
       grp_context = 2'(token_context[token_cursor]);
@@ -408,6 +483,7 @@ module coder_lane_tb;
 
     page_grant = 1'b0;
     page_none = 1'b0;
+    page_number = 7'($urandom);
     if (request_open) begin
       if (request_wait > 0) begin
         request_wait--;
@@ -442,6 +518,23 @@ module coder_lane_tb;
       fail("an output is unknown");
     end
     idle_before = queue_addr.size() == 0 && flight_addr.size() == 0;
+
+    // Count stalls on each handshake
+    if (grp_valid && !grp_ready) stall_group++;
+    if (page_req && !page_grant && !page_none) stall_page++;
+    if (wr_valid && !wr_ready) stall_write++;
+    if (done_valid && !done_ready) stall_done++;
+    if ((grp_valid && grp_ready) || (wr_valid && wr_ready) || (done_valid && done_ready)
+        || page_grant || page_none) begin
+      progress_cycle = cycle;
+    end
+
+    // Note the page request as a new word 30 reaches the head of the queue
+    if (wr_valid && !valid_before && wr_addr[4:0] == 5'd30) begin
+      page_fresh[wr_addr[11:5]] = 1'b1;
+      page_early[wr_addr[11:5]] = page_req;
+    end
+    valid_before = wr_valid;
 
     // Token transfer
     if (grp_valid && grp_ready) begin
@@ -567,13 +660,14 @@ module coder_lane_tb;
   endtask
 
   // Run one test to its last report
-  task automatic run_test(int test, string name);
+  task automatic run_test(int test);
     int tokens;
     int reports;
     int unused_pages;
     int closed_segments;
 
     clear_models();
+    current_name = test_name[test];
     ready_percent = test_ready[test];
     grant_delay = test_grant_delay[test];
     done_delay = test_done_delay[test];
@@ -583,9 +677,16 @@ module coder_lane_tb;
     tokens = test_token_end[test] - test_token_first[test];
     reports = test_report_end[test] - test_report_first[test];
     test_start_cycle = cycle;
+    progress_cycle = cycle;
     first_token_cycle = -1;
+    early_checked = 0;
+    early_seen = 0;
+    stall_group = 0;
+    stall_page = 0;
+    stall_write = 0;
+    stall_done = 0;
     $display("test %0d %s: %0d tokens, %0d segments, ready %0d%%, grant delay %0d, report delay %0d",
-             test, name, tokens, reports, ready_percent, grant_delay, done_delay);
+             test, current_name, tokens, reports, ready_percent, grant_delay, done_delay);
 
     while (report_cursor < test_report_end[test] || token_cursor < test_token_end[test]) begin
       step(test);
@@ -596,11 +697,12 @@ module coder_lane_tb;
         clear_models();
         return;
       end
-      if (cycle - test_start_cycle > TEST_TIMEOUT) begin
-        fail($sformatf("test %0d timed out with %0d tokens and %0d reports left", test,
+      if (cycle - progress_cycle > STALL_LIMIT) begin
+        fail($sformatf("no transfer for %0d cycles with %0d tokens and %0d reports left", STALL_LIMIT,
                        test_token_end[test] - token_cursor, test_report_end[test] - report_cursor));
         return;
       end
+      if (failed) return;
     end
 
     // Let the lane settle and check that nothing is left over
@@ -630,31 +732,23 @@ module coder_lane_tb;
                last_report_cycle - first_token_cycle + 1,
                real'(4 * tokens) / real'(last_report_cycle - first_token_cycle + 1));
     end
-    $display("  done after %0d cycles, %0d pages refused, errors so far %0d",
-             cycle - test_start_cycle, none_given, errors);
+    $display("  stalled cycles: group %0d, page %0d, write %0d, report %0d", stall_group, stall_page,
+             stall_write, stall_done);
+    $display("  done after %0d cycles, %0d pages refused, %0d of %0d page changes asked early",
+             cycle - test_start_cycle, none_given, early_seen, early_checked);
   endtask
 
   initial begin
     string path;
-    string names_path;
-    string names [$];
     int seed;
-    int file;
-    string line;
 
-    if (!$value$plusargs("vectors=%s", path)) path = "lane_vectors.txt";
+    if (!$value$plusargs("vectors=%s", path)) path = "tests/cases/lane/mixed.txt";
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
     corrupt = $test$plusargs("corrupt");
     read_vectors(path);
-    if ($value$plusargs("names=%s", names_path)) begin
-      file = $fopen(names_path, "r");
-      while (file != 0 && $fgets(line, file) > 0) names.push_back(line.substr(0, line.len() - 2));
-      if (file != 0) $fclose(file);
-    end
     $display("coder lane bench: %0d tests, %0d tokens, %0d expected words%s", test_ready.size(),
              token_context.size(), expected_word.size(), corrupt ? ", one word corrupted" : "");
 
-    errors = 0;
     cycle = 0;
     rst_n = 1'b0;
     grp_valid = 1'b0;
@@ -673,16 +767,14 @@ module coder_lane_tb;
     done_ready = 1'b0;
     apply_reset();
 
-    for (int test = 0; test < test_ready.size(); test++) begin
-      run_test(test, test < names.size() ? names[test] : "");
+    for (int test = 0; test < test_ready.size() && !failed; test++) begin
+      run_test(test);
     end
 
-    if (errors == 0) begin
-      $display("PASS: coder lane bench, %0d tests, %0d cycles", test_ready.size(), cycle);
+    if (!failed) begin
+      $display("coder lane bench: %0d tests, %0d cycles", test_ready.size(), cycle);
+      $display("BENCH PASS");
       $finish;
-    end else begin
-      $display("FAIL: coder lane bench, %0d errors", errors);
-      $fatal(1, "coder lane bench failed");
     end
   end
 

@@ -16,6 +16,7 @@ PAGE_NONE = 2
 TOKEN = 3
 REPORT = 4
 WORD = 5
+EARLY = 6
 TEST_END = 9
 FILE_END = 0
 
@@ -23,6 +24,12 @@ FILE_END = 0
 CONTEXT_BANDS = (4, 0, 3)
 
 COEF_LIMIT = 1 << 17
+
+WORD_BITS = 32
+PAGE_WORDS = 31
+
+# Committed sets for the sign-off runs, each with its own seed
+CASE_SETS = (("mixed", 1), ("offsets", 2))
 
 
 class Test:
@@ -64,6 +71,80 @@ def random_segment(rng, groups, low_bits, high_bits):
     return segment
 
 
+def segment_bits(groups):
+    return sum(coefficient_bits([value for group in groups for value in group]))
+
+
+def sized_segment(rng, words, high_bits=18):
+    """Random groups that code to exactly the given number of words."""
+    while True:
+        groups = []
+        while segment_bits(groups) < WORD_BITS * (words - 1) - 100:
+            groups.append(random_group(rng, rng.randint(0, high_bits)))
+
+        # Close in with small groups
+        while segment_bits(groups) <= WORD_BITS * (words - 1):
+            groups.append(random_group(rng, rng.randint(0, 3)))
+        if segment_bits(groups) <= WORD_BITS * words:
+            return groups
+
+
+def flush_early_segment(rng, pages):
+    """A segment whose last coefficient fills word 30 of a page and spills over."""
+    boundary = WORD_BITS * PAGE_WORDS * pages
+    while True:
+        groups = []
+        while segment_bits(groups) < boundary - 140:
+            groups.append(random_group(rng, rng.randint(6, 18)))
+        while segment_bits(groups) < boundary - 60:
+            groups.append(random_group(rng, rng.randint(0, 3)))
+        for _ in range(200):
+            last = random_group(rng, 18)
+            bits = coefficient_bits([value for group in groups + [last] for value in group])
+            before = sum(bits[:-1])
+            if before < boundary < sum(bits):
+                return groups + [last]
+
+
+def early_pages(coefficients, closed):
+    """Pages whose successor the lane must ask for while word 30 goes out.
+
+    Word n enters the lane's queue in the step of the coefficient after the
+    one that completes it, or in the flush after the last coefficient. The
+    lane asks early when that step is not the last of its group and more bits
+    are certain. A closed segment never flushes, so its last full word is
+    never written.
+    """
+    if not coefficients:
+        return []
+    bits = coefficient_bits(coefficients)
+    cumulative = []
+    total = 0
+    for size in bits:
+        total += size
+        cumulative.append(total)
+    groups = len(coefficients) // 4
+    pages = []
+    word = PAGE_WORDS - 1
+    while True:
+        boundary = WORD_BITS * (word + 1)
+        completing = next((j for j, value in enumerate(cumulative) if value >= boundary), None)
+        if completing is None:
+            return pages
+        left = cumulative[completing] - boundary
+        pushing = completing + 1
+        if pushing < len(coefficients):
+            group_last = not closed and pushing // 4 == groups - 1
+            early = pushing % 4 != 3 and (left != 0 or bits[pushing] != 0 or not group_last)
+        elif closed:
+            return pages
+        else:
+            early = left != 0
+        if early:
+            pages.append(word // PAGE_WORDS)
+        word += PAGE_WORDS
+
+
 class Lane:
     """Orders tokens of up to three contexts the way a dispatcher would."""
 
@@ -79,8 +160,9 @@ class Lane:
         coefficients = [value for group in groups for value in group]
         words = encode_segment(coefficients) if coefficients else []
         bits = sum(coefficient_bits(coefficients)) if coefficients else 0
+        early = early_pages(coefficients, closed)
         self.test.reports.append(
-            (int(closed), CONTEXT_BANDS[context], slot, bits, words))
+            (int(closed), CONTEXT_BANDS[context], slot, bits, words, early))
 
     def run(self, segments, rng):
         """Send segments, a list per context of (slot, groups, close_after), in random order."""
@@ -245,7 +327,7 @@ def build_tests(seed):
                 segments.append((rng.randrange(4), random_segment(rng, groups, low, high), close))
             plan.append(segments)
         lane.run(plan, rng)
-        requests = sum(len(report[4]) for report in test.reports) // 31 + 4
+        requests = sum(len(report[4]) for report in test.reports) // PAGE_WORDS + 4
         if index % 2:
             test.none_requests = sorted(rng.sample(range(requests), 2))
         tests.append(test)
@@ -272,39 +354,137 @@ def build_tests(seed):
     return tests
 
 
+def build_offset_tests(seed):
+    rng = random.Random(seed)
+    tests = []
+
+    # Segment ends at every word offset of a page, in every context
+    for name, settings in (("ends", dict(ready=80, grant_delay=3, done_delay=2, valid=90)),
+                           ("ends_fast", {})):
+        test = Test(name, **settings)
+        lane = Lane(test)
+        plan = []
+        for _ in range(3):
+            offsets = list(range(PAGE_WORDS))
+            rng.shuffle(offsets)
+            plan.append([(rng.randrange(4), sized_segment(rng, PAGE_WORDS * (offset % 3) + offset + 1),
+                          None) for offset in offsets])
+        lane.run(plan, rng)
+        tests.append(test)
+
+    # Early requests made in the flush after the last coefficient
+    test = Test("flush", ready=95, grant_delay=1, done_delay=1)
+    lane = Lane(test)
+    plan = [[(context, flush_early_segment(rng, pages), None) for pages in (1, 2, 1)]
+            for context in range(3)]
+    lane.run(plan, rng)
+    tests.append(test)
+
+    # No free page in each context, at a first page and at a page change
+    for context in range(3):
+        test = Test(f"cut{context}", ready=rng.choice((70, 100)), grant_delay=rng.randint(0, 4),
+                    done_delay=rng.randint(0, 4))
+        lane = Lane(test)
+        plan = [[], [], []]
+        plan[context] = [(rng.randrange(4), sized_segment(rng, words), None)
+                         for words in (80, 70, 40, 75, 20)]
+        lane.run(plan, rng)
+        test.none_requests = [0, 2, 6]
+        tests.append(test)
+
+    # Large counts at first coefficients and count jumps in the third context
+    test = Test("large", ready=55, grant_delay=7, done_delay=6, valid=65)
+    lane = Lane(test)
+    jumps = []
+    for index in range(90):
+        count = (16, 17, 18, 0, 18, 1, 16, 9)[index % 8]
+        group = random_group(rng, count)
+        if count:
+            magnitude = rng.randrange(1 << (count - 1), 1 << count)
+            group[0] = -magnitude if rng.random() < 0.5 else magnitude
+            group[0] = max(-COEF_LIMIT, min(COEF_LIMIT - 1, group[0]))
+        jumps.append(group)
+    plan = [
+        [(0, random_segment(rng, 60, 0, 18), None)],
+        [(1, random_segment(rng, 60, 10, 18), None)],
+        [(2, jumps, None), (3, random_segment(rng, 120, 16, 18), None)],
+    ]
+    lane.run(plan, rng)
+    tests.append(test)
+
+    # Closes at random points, several near a page change
+    test = Test("closes", ready=85, grant_delay=2, done_delay=3, valid=90)
+    lane = Lane(test)
+    plan = []
+    for _ in range(3):
+        segments = []
+        for _ in range(8):
+            groups = sized_segment(rng, rng.choice((31, 33, 62, 64)))
+            close = rng.choice((len(groups) // 2, len(groups) - 1, rng.randrange(len(groups))))
+            segments.append((rng.randrange(4), groups, close))
+        plan.append(segments)
+    lane.run(plan, rng)
+    tests.append(test)
+
+    return tests
+
+
 def write_vectors(tests, path):
     lines = []
     for number, test in enumerate(tests):
         lines.append(f"{TEST_START} {number} {test.ready} {test.grant_delay} "
-                     f"{test.done_delay} {test.valid} {test.reset_at} {int(test.measure)}")
+                     f"{test.done_delay} {test.valid} {test.reset_at} {int(test.measure)} "
+                     f"{test.name}")
         for request in test.none_requests:
             lines.append(f"{PAGE_NONE} {request}")
         for context, band, slot, first, last, close, group in test.tokens:
             values = " ".join(str(value) for value in group)
             lines.append(f"{TOKEN} {context} {band} {slot} {first} {last} {close} {values}")
-        for closed, band, slot, bits, words in test.reports:
-            lines.append(f"{REPORT} {closed} {band} {slot} {bits} {len(words)}")
+        for closed, band, slot, bits, words, early in test.reports:
+            lines.append(f"{REPORT} {closed} {band} {slot} {bits} {len(words)} {len(early)}")
             for word in words:
                 lines.append(f"{WORD} {word:08x}")
+            for page in early:
+                lines.append(f"{EARLY} {page}")
         lines.append(f"{TEST_END}")
     lines.append(f"{FILE_END}")
     path.write_text("\n".join(lines) + "\n")
 
 
-def main():
-    parser = argparse.ArgumentParser(description="Write coder lane test vectors.")
-    parser.add_argument("output", type=Path)
-    parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--names", type=Path, help="write the test names, one a line")
-    arguments = parser.parse_args()
-
-    tests = build_tests(arguments.seed)
-    write_vectors(tests, arguments.output)
-    if arguments.names:
-        arguments.names.write_text("".join(f"{test.name}\n" for test in tests))
+def summary(tests):
     tokens = sum(len(test.tokens) for test in tests)
     words = sum(len(report[4]) for test in tests for report in test.reports)
-    print(f"gen_vectors: {len(tests)} tests, {tokens} tokens, {words} expected words")
+    early = sum(len(report[5]) for test in tests for report in test.reports)
+    ends = {(report[1], (len(report[4]) - 1) % PAGE_WORDS)
+            for test in tests for report in test.reports if report[4] and not report[0]}
+    large = {token[0] for test in tests for token in test.tokens
+             if abs(token[6][0]).bit_length() >= 16}
+    return (f"{len(tests)} tests, {tokens} tokens, {words} expected words, "
+            f"{early} early page requests, {len(ends)} of 93 band and end offset pairs, "
+            f"first coefficients of 16 bits or more in contexts {sorted(large)}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write coder lane test vectors.")
+    parser.add_argument("output", type=Path, nargs="?", help="vector file for one seed")
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--cases", type=Path, help="write the committed sets into this folder")
+    arguments = parser.parse_args()
+
+    # Write the committed sets
+    if arguments.cases:
+        arguments.cases.mkdir(parents=True, exist_ok=True)
+        for name, seed in CASE_SETS:
+            tests = build_tests(seed) if name == "mixed" else build_offset_tests(seed)
+            write_vectors(tests, arguments.cases / f"{name}.txt")
+            print(f"gen_vectors: {name}: {summary(tests)}")
+        return
+    if arguments.output is None:
+        parser.error("give an output file or --cases")
+
+    tests = build_tests(arguments.seed) + build_offset_tests(arguments.seed)
+    write_vectors(tests, arguments.output)
+    print(f"gen_vectors: {summary(tests)}")
 
 
 if __name__ == "__main__":
