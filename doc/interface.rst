@@ -144,8 +144,8 @@ unsigned sample to get a signed value.
 
 A frame starts on a rising edge of ``pix_frame``. The edge counts only if the
 chip saw ``pix_frame`` low in an earlier cycle with both the pixel and the core
-domains out of reset. Until such an edge is seen, every row is discarded and
-not counted. So a frame that is already running when reset ends, or when the
+domains out of reset, as "Resets" states to the edge. Until such an edge is
+seen, every row is discarded and not counted. So a frame that is already running when reset ends, or when the
 core clock starts, is ignored to its end.
 
 A row is a run of consecutive samples with ``pix_line`` high. It must hold
@@ -225,7 +225,7 @@ Configuration packets
 A configuration packet is a run of exactly eight ``pix_clk`` cycles with
 ``pix_pkt`` high and ``pix_line`` low. It starts on a rising edge of
 ``pix_pkt``, which counts only if ``pix_pkt`` was seen low with the pixel and
-core domains out of reset. It may come between frames or between the rows of a
+core domains out of reset, as "Resets" states to the edge. It may come between frames or between the rows of a
 frame.
 
 .. list-table:: Packet words
@@ -534,6 +534,22 @@ While a domain is in reset, nothing behind it takes a transfer:
   packets wait in the spill buffer and the alarm and drop rules apply;
 - with the core domain in reset, the words in the link FIFO are dropped at
   once and ``link_valid`` stays low.
+
+The pixel bus takes input from a boundary that both clocks set. Number the
+rising edges that follow the rise of ``rst_n`` as C1, C2 and so on for
+``core_clk`` and P1, P2 and so on for ``pix_clk``, and let P be the first
+``pix_clk`` rising edge that comes after both C3 and P2. A rising edge of
+``pix_frame`` or ``pix_pkt`` counts only if the chip sampled the line low at
+P + 1 or at a later edge. The earliest frame or configuration packet that the
+chip takes is therefore sampled low at P + 1 and high at P + 2. If the chip
+samples the line high at P + 1 already, the frame or packet is ignored to its
+end and sets no flag. An edge that comes within the setup and hold window of
+the edge that it is counted against can fall on either side of it, which moves
+P by one
+``pix_clk`` cycle. At the nominal clock periods P is P3 or P4, so a readout
+that keeps the wait of 8 ``pix_clk`` cycles given under "Configuration
+packets" is always taken. The boundary matters only to a readout that starts
+sooner.
 
 Because ``rst_n`` resets the core and link domains together, a packet that is
 leaving when ``rst_n`` falls is cut. The core domain is in reset alone only

@@ -607,6 +607,26 @@ between domains comes from registers that are reset with their own side, so a
 side held in reset by a stopped clock shows as full (write side) or empty (read
 side) to the other.
 
+Edges of both clocks set the first input that the pixel receiver takes after
+``rst_n`` rises. Count the rising edges of each clock from the rise of
+``rst_n`` as C1, C2 and so on for ``core_clk`` and P1, P2 and so on for
+``pix_clk``. The core domain leaves reset at C2, and the core side of the pixel
+FIFO marks itself ready at C3. The mark reaches the pixel side through the
+FIFO's two-stage synchronizer, which is held in reset with the pixel domain
+until P2. Its first stage therefore takes the mark at the first ``pix_clk``
+edge that comes after both C3 and P2, called P here. The FIFO takes entries
+from P + 2 on. The receiver arms its frame and packet edge detection only with
+a low level of ``pix_frame`` or ``pix_pkt`` that it sampled at P + 1 or later.
+The earliest frame or packet that counts is therefore sampled low at P + 1 and
+high at P + 2, and one that is already sampled high at P + 1 is ignored to its
+end. The core side sets P at most phases. The pixel side sets it when P2 comes
+after C3, which at the nominal periods happens when P1 comes more than 4.9 ns
+after C1. An edge that falls within the setup and hold window of the edge that
+it is counted against can count on either side, so P is uncertain by one pixel
+cycle at such a phase. At the nominal periods P is P3 or P4, so the readout's
+wait of eight pixel cycles after reset, given in the interface document under
+"Configuration packets", keeps clear of the boundary.
+
 Link timing
 -----------
 

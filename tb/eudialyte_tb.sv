@@ -26,6 +26,11 @@ module eudialyte_tb;
   localparam int DISCARDED = 'h08;
   localparam int BAD_PACKET = 'h10;
 
+  // Phase relations of a reset release, and the least distance between edges compared
+  localparam int PIXEL_BINDS = 0;
+  localparam int CORE_BINDS = 1;
+  localparam real EDGE_MARGIN = 0.25;
+
   // Workload high-water mark of the model's occupancy estimate, in pages.
   // The estimate works at row and word granularity, so the chip may differ by a few pages.
   localparam int MODEL_HIGH_WATER = 107;
@@ -149,6 +154,23 @@ module eudialyte_tb;
       #(link_period / 2.0);
       if (link_running || link_clk) link_clk = !link_clk;
     end
+  end
+
+  // Keep the rising edge times of core_clk and pix_clk
+  localparam int EDGE_HISTORY = 64;
+  realtime core_rise_time [EDGE_HISTORY];
+  realtime pix_rise_time [EDGE_HISTORY];
+  int      core_rises = 0;
+  int      pix_rises = 0;
+
+  always @(posedge core_clk) begin
+    core_rise_time[core_rises % EDGE_HISTORY] = $realtime;
+    core_rises++;
+  end
+
+  always @(posedge pix_clk) begin
+    pix_rise_time[pix_rises % EDGE_HISTORY] = $realtime;
+    pix_rises++;
   end
 
   // Short link_ready pauses at random, off every clock edge
@@ -867,6 +889,145 @@ module eudialyte_tb;
     wait_first_access();
   endtask
 
+  // First rising edge after time t of a clock that rose at last, every period
+  function automatic realtime rise_after(input realtime last, input realtime period, input realtime t);
+    return last + period * ($floor((t - last) / period) + 1.0);
+  endfunction
+
+  function automatic realtime distance(input realtime a, input realtime b);
+    return a > b ? a - b : b - a;
+  endfunction
+
+  // Check the edges that follow a release time against a phase relation
+  // Index 1 is the first rising edge after the release. The release leaves
+  // the pixel side in charge when P2 comes after C3, and the core side when a
+  // pixel edge from P3 on falls between C2 and C3.
+  function automatic bit release_fits(input int relation, input realtime release_time);
+    realtime core_step;
+    realtime pix_step;
+    realtime core [4];
+    realtime pix [7];
+    bit between;
+    core_step = core_rise_time[(core_rises - 1) % EDGE_HISTORY] - core_rise_time[(core_rises - 2) % EDGE_HISTORY];
+    pix_step = pix_rise_time[(pix_rises - 1) % EDGE_HISTORY] - pix_rise_time[(pix_rises - 2) % EDGE_HISTORY];
+    core[1] = rise_after(core_rise_time[(core_rises - 1) % EDGE_HISTORY], core_step, release_time);
+    pix[1] = rise_after(pix_rise_time[(pix_rises - 1) % EDGE_HISTORY], pix_step, release_time);
+    for (int i = 2; i < 4; i++) core[i] = core[i - 1] + core_step;
+    for (int j = 2; j < 7; j++) pix[j] = pix[j - 1] + pix_step;
+    if (core[1] - release_time < EDGE_MARGIN || pix[1] - release_time < EDGE_MARGIN) return 1'b0;
+    between = 1'b0;
+    for (int j = 1; j < 7; j++) begin
+      if (distance(pix[j], core[2]) < EDGE_MARGIN || distance(pix[j], core[3]) < EDGE_MARGIN) return 1'b0;
+      if (j >= 3 && pix[j] > core[2] && pix[j] < core[3]) between = 1'b1;
+    end
+    return relation == PIXEL_BINDS ? pix[2] > core[3] : between;
+  endfunction
+
+  // Find the first release time, 40 ns or more ahead, that meets a phase relation
+  task automatic find_release(input int relation, output realtime release_time);
+    realtime core_step;
+    @(posedge core_clk);
+    #(0.01);
+    core_step = core_rise_time[(core_rises - 1) % EDGE_HISTORY] - core_rise_time[(core_rises - 2) % EDGE_HISTORY];
+    for (int n = 6; n < 1000; n++) begin
+      for (int tenth = 3; tenth < int'(core_step * 10.0) - 2; tenth++) begin
+        release_time = core_rise_time[(core_rises - 1) % EDGE_HISTORY] + n * core_step - tenth * 0.1;
+        if (release_fits(relation, release_time)) return;
+      end
+    end
+    fail("no release time meets the phase relation");
+  endtask
+
+  // Put pix_clk on the core period, its rising edges 2 ns or more from core_clk's
+  // The half period under way at the change keeps its old length.
+  task automatic pix_to_core_period();
+    realtime rise;
+    realtime offset;
+    forever begin
+      @(posedge pix_clk);
+      #(0.01);
+      rise = pix_rise_time[(pix_rises - 1) % EDGE_HISTORY] + pix_period / 2.0 + core_period / 2.0;
+      offset = rise - core_rise_time[(core_rises - 1) % EDGE_HISTORY];
+      offset -= core_period * $floor(offset / core_period);
+      if (offset > 2.0 && offset < core_period - 2.0) break;
+    end
+    pix_period = core_period;
+    repeat (3) @(posedge pix_clk);
+    note($sformatf("pix_clk on the core period, rising %0.2f ns after core_clk", offset));
+  endtask
+
+  // Release rst_n at a phase relation and offer a frame start or a status request at the boundary
+  // P is the first pix_clk edge after both C3 and P2. A line sampled high at
+  // P + 2 must be taken, and one sampled high at P + 1 ignored.
+  task automatic reset_boundary(input int relation, input bit packet, input bit early);
+    realtime release_time;
+    realtime pix [16];
+    realtime core_second;
+    realtime core_third;
+    int core_first;
+    int count;
+    int requests_before;
+    string side;
+    string offered;
+    string where;
+    side = relation == PIXEL_BINDS ? "pixel side" : "core side";
+    offered = packet ? "packet" : "frame start";
+    where = $sformatf("%s, %s at P + %0d, pix_clk %0.3f ns", side, offered, early ? 1 : 2, pix_period);
+
+    // Release at the chosen phase after a reset of minimum length
+    find_release(relation, release_time);
+    #(release_time - RESET_NS - $realtime);
+    pulse_reset(RESET_NS);
+    core_first = core_rises;
+
+    // Count to the boundary edge P
+    count = 0;
+    do begin
+      @(posedge pix_clk);
+      count++;
+      pix[count] = $realtime;
+    end while (count < 15 && (count < 3 || core_rises - core_first < 3));
+    core_second = core_rise_time[(core_first + 1) % EDGE_HISTORY];
+    core_third = core_rise_time[(core_first + 2) % EDGE_HISTORY];
+
+    // Offer the frame start or the packet at P + 1 or P + 2
+    if (early) u_driver.start_at_current_edge();
+    requests_before = u_receiver.status_requested;
+    if (packet) begin
+      send_command(REQUEST);
+    end else begin
+      u_driver.frame_begin();
+      u_driver.idle(ROW_GAP);
+      u_driver.frame_end();
+      u_driver.idle(ROW_GAP);
+    end
+
+    // Check that the release met the phase relation
+    if (distance(pix[count], core_third) < EDGE_MARGIN || distance(pix[count - 1], core_third) < EDGE_MARGIN ||
+        (relation == PIXEL_BINDS ? count != 3 || pix[2] < core_third : count == 3 || pix[count - 1] < core_second)) begin
+      fail($sformatf("%s: release missed the phase relation: P%0d at %0.2f ns, C2 %0.2f ns, C3 %0.2f ns", where,
+                     count, pix[count] - release_time, core_second - release_time, core_third - release_time));
+    end
+    note($sformatf("%s: released at %t, P = P%0d at +%0.2f ns, C3 at +%0.2f ns", where, release_time, count,
+                   pix[count] - release_time, core_third - release_time));
+
+    // Check that the chip took or ignored it
+    if (packet) begin
+      wait_drained(where, 20.0);
+      if (u_receiver.status_requested != requests_before + !early) begin
+        fail($sformatf("%s: %0d status packets, expected %0d", where, u_receiver.status_requested - requests_before,
+                       !early));
+      end
+      check_power_up_state(where, 0);
+    end else if (early) begin
+      check_power_up_state(where, 0);
+    end else begin
+      read_status(where);
+      check_status(where, 0, DEFAULT_WIDTH, DEFAULT_HEIGHT, DEFAULT_ALARM, DEFAULT_CLEAR, 0, TRUNCATED,
+                   DEFAULT_WIDTH * DEFAULT_HEIGHT, 0);
+    end
+  endtask
+
   task automatic run_resets();
     u_driver.load_image({CASES, "edges_0.img.hex"}, 0);
     u_driver.load_image({CASES, "edges_2.img.hex"}, 256);
@@ -895,7 +1056,16 @@ module eudialyte_tb;
       wait_drained($sformatf("reset %0d", step), 50.0);
     end
     expect_all_exact("resets");
-    pass($sformatf("16 resets of 40 ns across a pixel period and a link word, %0d precincts bit-exact after them",
+
+    // Release boundary at three phase relations, the last with pix_clk on the core period
+    for (int relation = 0; relation < 3; relation++) begin
+      if (relation == 2) pix_to_core_period();
+      for (int offer = 0; offer < 4; offer++) begin
+        reset_boundary(relation == 0 ? PIXEL_BINDS : CORE_BINDS, offer >= 2, offer % 2 == 1);
+      end
+    end
+    pass($sformatf({"16 resets of 40 ns across a pixel period and a link word, %0d precincts bit-exact after them, ",
+                    "12 releases at three phases with input taken at P + 2 and ignored at P + 1"},
                    u_receiver.precincts_exact));
   endtask
 

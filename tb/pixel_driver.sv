@@ -22,6 +22,7 @@ module pixel_driver #(
   int          row_count = 0;
   int          samples_sent = 0;
   realtime     first_sample_time = 0.0;
+  bit          from_current_edge = 1'b0;
 
   initial begin
     pix_data = '0;
@@ -61,8 +62,14 @@ module pixel_driver #(
 
   // Step to the next drive point, 2 ns after the rising edge
   task automatic step();
-    @(posedge pix_clk);
+    if (from_current_edge) from_current_edge = 1'b0;
+    else @(posedge pix_clk);
     #(DRIVE_DELAY);
+  endtask
+
+  // Drive the next cycle from the rising edge just seen
+  task automatic start_at_current_edge();
+    from_current_edge = 1'b1;
   endtask
 
   // Drop everything after an abort
