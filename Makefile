@@ -103,8 +103,10 @@ top-route: top-place $(TOP_ROUTE_STAGES)
 
 # Chip GDS
 # The flow's GDS holds the lane's. The kit's seal ring goes round the die,
-# Activ fill into the free room outside the cells, then the kit's metal fill
-# over the whole chip. The keep-out gets no fill below TopMetal1.
+# Activ tiles crossed by GatPoly bars into the free room outside the cells,
+# then the kit's metal fill over the whole chip. Metal2 to Metal5 fill then
+# goes between the wires outside the macros, where the kit's fill leaves a
+# tile short of its density. The keep-out gets no fill below TopMetal1.
 KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KIT_SCRIPTS := $(KIT_KLAYOUT)/tech/scripts
 kit_klayout = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz
@@ -116,8 +118,9 @@ top-gds: top-route
 %/$(TOP).gds: %/6_final.gds %/6_final.def $(SCRIPTS)/chip_fill.py
 	$(kit_klayout) -r $(KIT_SCRIPTS)/sealring.py -rd input=$< -rd output=$*/6_2_sealed.gds \
 	  $$(awk '/^DIEAREA/ {print "-rd width=" ($$7 - $$3) / 1000, "-rd height=" ($$8 - $$4) / 1000; exit}' $*/6_final.def)
-	python3 $(SCRIPTS)/chip_fill.py $*/6_2_sealed.gds $*/6_3_activ_fill.gds $*/6_final.def
-	$(kit_klayout) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$@ -rd no_activ $*/6_3_activ_fill.gds
+	python3 $(SCRIPTS)/chip_fill.py front $*/6_2_sealed.gds $*/6_3_front_fill.gds $*/6_final.def
+	$(kit_klayout) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$*/6_4_kit_fill.gds -rd no_activ $*/6_3_front_fill.gds
+	python3 $(SCRIPTS)/chip_fill.py metal $*/6_4_kit_fill.gds $@ $*/6_final.def
 
 # Engineering change
 # Timing rounds on the routed chip, written as a flow variant of its own
