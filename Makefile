@@ -46,9 +46,10 @@ $(eval $(call stage_inputs,$(TOP),2_2_floorplan_macro,$(SCRIPTS)/chip_macros.tcl
 $(eval $(call stage_inputs,$(TOP),2_3_floorplan_tapcell,$(SCRIPTS)/chip_rows.tcl))
 $(eval $(call stage_inputs,$(TOP),3_3_place_gp,$(SCRIPTS)/chip_placement.tcl $(SCRIPTS)/scan_stitch.tcl $(LANE_RESULTS)/scan_chains.txt))
 $(eval $(call stage_inputs,$(TOP),3_5_place_dp,$(SCRIPTS)/chip_legalize.tcl $(SCRIPTS)/placement_report.tcl))
-TOP_ROUTE_STAGES := $(addprefix $(BUILD_DIR)/$(TOP)/stamps/,4_1_cts 5_1_grt)
+TOP_ROUTE_STAGES := $(addprefix $(BUILD_DIR)/$(TOP)/stamps/,4_1_cts 5_1_grt 5_2_route)
 $(eval $(call stage_inputs,$(TOP),4_1_cts,$(SCRIPTS)/chip_post_cts.tcl $(SCRIPTS)/link_balance.tcl $(SCRIPTS)/post_cts.tcl $(LANE_VIEWS)))
 $(eval $(call stage_inputs,$(TOP),5_1_grt,$(SCRIPTS)/routing_capacity.tcl))
+$(eval $(call stage_inputs,$(TOP),5_2_route,$(SCRIPTS)/chip_decap.tcl))
 
 # Coder lane
 # Each level leaves its placed design as a DEF too, which open tools read.

@@ -15,7 +15,9 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/eudialyte_flow.sdc
 export SDC_READ_DIR = /opt/signoff
 
 # Views of the routed lane
-LANE_RESULTS ?= $(PROJECT_DIR)/build/flow/coder_lane/results/ihp-sg13g2/coder_lane/base
+# A build folder given to make on its command line reaches this file too, so
+# the lane's views come from the same build as the chip's.
+LANE_RESULTS ?= $(or $(BUILD_DIR),$(PROJECT_DIR)/build/flow)/coder_lane/results/ihp-sg13g2/coder_lane/base
 export LANE_CELL_AREA = $(shell awk '/^cell_area_um2/ {print $$2}' $(LANE_RESULTS)/cell_area.txt 2>/dev/null)
 export SCAN_BLOCK_LENGTH = $(shell awk '/^chain/ {print $$4}' $(LANE_RESULTS)/scan_chains.txt 2>/dev/null)
 
@@ -55,6 +57,8 @@ export DONT_BUFFER_PORTS = 1
 export SYNTH_KEEP_CELLS = sg13g2_IOPad*
 
 # Floorplan
+# The core side fixed at RTL freeze; the plan checks that the stack still fits.
+export CHIP_CORE_SIDE = 1836.96
 export PRE_FLOORPLAN_TCL = $(SCRIPTS)/chip_size.tcl
 export FOOTPRINT_TCL = $(SCRIPTS)/pad_ring.tcl
 export POST_FLOORPLAN_TCL = $(SCRIPTS)/chip_floorplan.tcl
@@ -87,12 +91,16 @@ export POST_CTS_TCL = $(SCRIPTS)/chip_post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
 
 # Routing
+# Decap cells go into the free row space ahead of detailed routing, which
+# then keeps its Metal1 clear of them.
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(SCRIPTS)/chip_global_route.tcl
+export PRE_DETAIL_ROUTE_TCL = $(SCRIPTS)/chip_decap.tcl
 
 # Fill cells
-# Decap cells break the Metal1 spacing rule next to some cells.
+# Plain fillers alone after routing, since decap cells put in next to routed
+# wires break the Metal1 spacing rule M1.b.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # Reports

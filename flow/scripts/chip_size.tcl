@@ -28,6 +28,14 @@ proc size_chip { } {
   set used [expr { $cell_area + $lane_cell_area + $sram_area }]
   set core_area [expr { $used / [plan_rule utilization] + $keepout * $keepout }]
 
+  # Fixed outline
+  # From RTL freeze on the core keeps the side it was declared with, so that
+  # the die keeps its area while the netlist's area moves a little.
+  set frozen [expr { [info exists ::env(CHIP_CORE_SIDE)] && $::env(CHIP_CORE_SIDE) ne "" }]
+  if { $frozen } {
+    set side $::env(CHIP_CORE_SIDE)
+  }
+
   # Square core on the sites and rows
   set site [plan_rule site_width]
   set row [plan_rule row_height]
@@ -42,6 +50,9 @@ proc size_chip { } {
   set largest [expr { 1.5 * $side }]
   while { [llength [dict get $layout faults]] > 0 } {
     puts [format "Chip size: core of %.2f um: %s" $width [join [dict get $layout faults] {; }]]
+    if { $frozen } {
+      utl::error FLW 22 "Chip size: the frozen core of $width um does not hold the stack"
+    }
     if { $side > $largest } {
       utl::error FLW 21 "Chip size: no core up to [format %.0f $largest] um holds the stack"
     }
