@@ -642,6 +642,85 @@ by about 0.3 ns, so D is about 2 ns at the slow corner. Hold at a 55% duty
 cycle is 10 - 5.5 - D + 1.1 ns against 1.0 ns, which leaves over 2 ns. Both
 duty cycles are timed at both corners.
 
+Floorplan
+---------
+
+The die is 2,563 um square (6,568,969 um2) and the core 1,836.96 x 1,837.08 um.
+The core comes from a starting utilization of 52% over every standard cell of
+both levels and the SRAMs, with the 250 um keep-out added, grown until the
+stack below fits. From RTL freeze on, the core keeps this side, and the layout
+flow stops if the stack no longer fits it.
+
+.. list-table:: Pad ring, 72 pads
+   :header-rows: 1
+   :widths: 12 88
+
+   * - edge
+     - pads, in order
+   * - west
+     - the pixel bus with ``pix_clk`` in its middle, then ``pix_line``,
+       ``pix_frame`` and ``pix_pkt``
+   * - east
+     - the link from the south, ``link_fclk`` among its data, and
+       ``link_ready`` northmost
+   * - south
+     - scan, ``test_mode``, ``core_clk``, ``rst_n`` and ``link_clk``, with
+       supply pads between them
+   * - north
+     - the three status pins between supply pads
+
+.. list-table:: Regions
+   :header-rows: 1
+   :widths: 22 78
+
+   * - region
+     - place and size
+   * - west strip
+     - at least 60 um between the west pads and the row stores, for the pixel
+       capture flip-flops
+   * - row stores
+     - the level-1 pair in the south-west and the level-2 pair in the
+       north-west, pin edges facing each other across a channel that holds
+       their lifting (245.70 and 185.22 um)
+   * - lanes
+     - two rows of two under the north edge, as far east as the keep-out
+       allows, every pin facing the lane channel between the two columns
+       (279.84 um for 699 wires)
+   * - mouth channel
+     - 124.74 um under the lanes for the 391 lane input wires from the
+       dispatcher
+   * - bank columns
+     - two columns of four banks under the lanes, banks back to back with
+       98.28 um channels (308 wires) between the pairs, either side of the
+       300 um crossbar gap under the lane channel
+   * - east strip
+     - 132 um between the east bank column and the link pads, for the framer
+   * - keep-out
+     - 250 um square in the north-east corner of the core, with no cell and
+       no fill below TopMetal1
+
+A channel is sized from its wires, their pitch, two routing layers and the
+share of tracks that routing may use (0.6 vertical, 0.675 horizontal), and is
+at least 60 um wide. Macros keep 10 um halos. The floorplan record gives each
+bank's place, orientation and distance to the crossbar, with the read latency
+to each bank.
+
+The supply ring runs on TopMetal1 and TopMetal2, 10 um wide and 5 um apart,
+fed by the five VDD and VSS pad pairs. Straps 4 um wide run on TopMetal1 north
+to south and on TopMetal2 east to west at a 75.6 um pitch, and join the Metal1
+rails through two via columns at each crossing. TopMetal2 lines wider than
+5 um keep 5 um apart wherever they run side by side. Metal5 straps cross the
+SRAMs' Metal4 supply pins, and the lanes' TopMetal1 straps join the TopMetal2
+straps above them.
+
+Decap cells fill the free row space before detailed routing, leaving five
+sites beside every run of cells for the ECO's repairs. Plain filler cells take
+the rest after routing. In the GDS, Activ tiles crossed by GatPoly bars fill
+the room outside every instance that holds devices, the kit's metal fill
+follows, and Metal2 to Metal5 pieces go between the wires wherever a tile
+stays short of its density. No fill goes inside an SRAM, a pad or a lane
+beyond the kit's own metal fill over them.
+
 Timing budgets
 --------------
 
