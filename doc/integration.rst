@@ -65,8 +65,9 @@ Test
 With ``test_mode`` high, the pixel and link domains run on ``core_clk`` and
 the reset synchronizers are bypassed. Four scan chains of equal length run
 from ``scan_in[3:0]`` to ``scan_out[3:0]`` at up to 50 MHz with ``scan_en``
-high. Each chain holds one lane's segment. Lockup latches sit where a chain
-changes clock tree.
+high. Chain i starts with lane i's own segment, whose ``scan_in`` is
+``scan_in[i]`` itself, and goes on through the top's flip-flops. Lockup
+latches sit where a chain changes clock tree.
 
 The north-east corner of the core keeps a 250 x 250 um area clear of cells,
 pins and shapes below TopMetal1 for the process monitor. Only the grid's
