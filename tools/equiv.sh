@@ -91,9 +91,9 @@ fi
 
 # Copy the netlist
 # The copy loses the scan outputs and the cells without logic (bond pads,
-# pad fillers, corners and supply pads). The scan pins that meet the RTL's
-# boxes are tied as the RTL ties them: the scan_out pads' core pins and each
-# hardened block's scan_in.
+# pad fillers, corners and supply pads). The scan_out pads' core pins are
+# tied low as the RTL ties them. Each hardened block's scan_in comes from its
+# scan_in pad in both, since every chain starts with a block.
 echo "equiv: copying the netlist"
 python3 - "$netlist" "$work/in/net.v" $boxes <<'EOF'
 import re
@@ -114,14 +114,12 @@ text = header + body
 physical = r'bondpad_\w+|sg13g2_Filler\w*|sg13g2_Corner|sg13g2_IOPad(IO)?V(dd|ss)'
 text = re.sub(r'^\s*(%s)\s+(\\\S+|\w+)\s*(\([^;]*\))?\s*;[ \t]*\n' % physical, '', text, flags=re.M)
 
-# Tie the scan pins at the boxes
+# Tie the scan_out pads' core pins
 connection = r'\.%s\s*\((?:[^()]|\([^()]*\))*\)'
 def tie(match):
     statement = match.group(0)
     cell = match.group(1)
-    if cell in boxes:
-        statement = re.sub(connection % 'scan_in', ".scan_in(1'b0)", statement)
-    elif cell.startswith('sg13g2_IOPad') and re.search(r'\.pad\s*\(\s*scan_out\b', statement):
+    if cell.startswith('sg13g2_IOPad') and re.search(r'\.pad\s*\(\s*scan_out\b', statement):
         statement = re.sub(connection % 'c2p', ".c2p(1'b0)", statement)
     return statement
 text = re.sub(r'^\s*(\w+)\s+(\\\S+|\w+)\s*\([^;]*?\);', tie, text, flags=re.M)
