@@ -57,8 +57,9 @@ export DONT_BUFFER_PORTS = 1
 export SYNTH_KEEP_CELLS = sg13g2_IOPad*
 
 # Floorplan
-# The core side fixed at RTL freeze; the plan checks that the stack still fits.
-export CHIP_CORE_SIDE = 1836.96
+# The core side fixed at RTL freeze, which the sites and rows round up to
+# 1837.44 x 1840.86 um; the plan checks that the stack still fits.
+export CHIP_CORE_SIDE = 1837.21
 export PRE_FLOORPLAN_TCL = $(SCRIPTS)/chip_size.tcl
 export FOOTPRINT_TCL = $(SCRIPTS)/pad_ring.tcl
 export POST_FLOORPLAN_TCL = $(SCRIPTS)/chip_floorplan.tcl

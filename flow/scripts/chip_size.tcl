@@ -28,21 +28,19 @@ proc size_chip { } {
   set used [expr { $cell_area + $lane_cell_area + $sram_area }]
   set core_area [expr { $used / [plan_rule utilization] + $keepout * $keepout }]
 
-  # Fixed outline
+  # Square core on the sites and rows
   # From RTL freeze on the core keeps the side it was declared with, so that
   # the die keeps its area while the netlist's area moves a little.
+  set site [plan_rule site_width]
+  set row [plan_rule row_height]
+  set side [expr { sqrt($core_area) }]
   set frozen [expr { [info exists ::env(CHIP_CORE_SIDE)] && $::env(CHIP_CORE_SIDE) ne "" }]
   if { $frozen } {
     set side $::env(CHIP_CORE_SIDE)
   }
-
-  # Square core on the sites and rows
-  set site [plan_rule site_width]
-  set row [plan_rule row_height]
-  set side [expr { sqrt($core_area) }]
   set width [snap_up $side $site]
   set height [snap_up $side $row]
-  set width_by_area $width
+  set width_by_area [snap_up [expr { sqrt($core_area) }] $site]
 
   # Grow until the stack fits
   # The utilization alone leaves out halos and channels.
