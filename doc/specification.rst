@@ -645,7 +645,7 @@ duty cycles are timed at both corners.
 Floorplan
 ---------
 
-The die is 2,563 um square (6,568,969 um2) and the core 1,836.96 x 1,837.08 um.
+The die is 2,567 um square (6,589,489 um2) and the core 1,837.44 x 1,840.86 um.
 The core comes from a starting utilization of 52% over every standard cell of
 both levels and the SRAMs, with the 250 um keep-out added, grown until the
 stack below fits. From RTL freeze on, the core keeps this side, and the layout
