@@ -198,10 +198,10 @@ reason = "test mode bypasses the reset synchronizers, so that the tester drives 
 
 [[crossing]]
 scheme = "static"
-from = ["u_output_framer.link_data*"]
+from = ["*"]
 to = ["scan_out*"]
 modes = ["func"]
-reason = "a chain's last flip-flop drives its scan_out pad, which carries data only in the scan modes, where every domain runs on the test clock"
+reason = "a chain's last flip-flop, of whichever domain the stitching ends on, drives its scan_out pad, which carries data only in the scan modes, where every domain runs on the test clock"
 
 # Tester strobes in the scan modes, a quarter of the 20 ns period, and the
 # idle scan pins in functional mode
