@@ -54,7 +54,7 @@ Samples move from the west edge to the east edge.
      - ``coder_lane`` (hardened, N_LANES copies)
      - bit-plane-count coding, up to one coefficient per cycle, 32-bit words
      - 3,250 each
-     - 3,679 each
+     - 3,684 each
    * - crossbar
      - ``bank_crossbar``
      - lane write queues, N_LANES writers and the reorder reader onto eight
@@ -86,8 +86,8 @@ Samples move from the west edge to the east edge.
 
 The synthesized figures come from synthesis of each unit alone at the slow
 corner, before scan. They are not taken from the chip's netlist. The chip's own
-synthesis gives 30,449 cells at the top level and 3,679 in each lane, so
-45,165 in all with four lanes, against the 30,000 planned. The difference lies
+synthesis gives 30,329 cells at the top level and 3,684 in each lane, so
+45,065 in all with four lanes, against the 30,000 planned. The difference lies
 in the queues and tables that are built from flip-flops. The dispatcher's
 group queues alone hold about 1,080 flip-flops, and each takes three cells
 because the library has no flip-flop with an enable. With three lanes the

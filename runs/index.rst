@@ -80,3 +80,23 @@ something.
      - 26 (density)
      - 736,369
      - Route 1
+   * - route-2
+     - coder_lane
+     - GDS and recorded sign-off, clean checkout
+     - +1.587
+     - 0
+     - +0.068
+     - 0
+     - 0
+     - 70,348
+     - Route 2
+   * - route-2
+     - eudialyte
+     - ECO layout, decaps and fill, recorded sign-off
+     - +0.486 (func)
+     - 0
+     - +0.051
+     - 1 edge by 1 track (free tracks left)
+     - 0
+     - 737,869
+     - Route 2

@@ -14,3 +14,19 @@ coder_lane,setup_slack_ns,1.58732
 coder_lane,synth_cells,3684
 coder_lane,timed_endpoints,3844
 coder_lane,wire_length_um,147255
+eudialyte,bench_cycles,42940
+eudialyte,bench_high_water_pages,107
+eudialyte,bench_samples_per_kcycle,1000
+eudialyte,cell_area_um2,737869
+eudialyte,core_area_um2,3.38247e+06
+eudialyte,die_area_um2,6.58949e+06
+eudialyte,excepted_endpoints,10616
+eudialyte,exceptions,16
+eudialyte,hold_slack_ns,0.051022
+eudialyte,max_delays_ns,28.695
+eudialyte,period_ns,8.695
+eudialyte,power_mw,108.879
+eudialyte,setup_slack_ns,0.412058
+eudialyte,synth_cells,30329
+eudialyte,timed_endpoints,53055
+eudialyte,wire_length_um,2.90013e+06
