@@ -1,5 +1,5 @@
 Route 2: the open sign-off items, RTL freeze and the recorded runs
-=================================================================
+==================================================================
 
 These runs closed the items that the chip's run 4 (record Route 1) left open,
 froze the RTL and the outline, and ended in the recorded sign-off runs of both
