@@ -192,3 +192,35 @@ The ECO's layout round took setup from +1.440 to +0.988 ns and hold from
 -0.158 to +0.100 ns in the flow's own timing, and its scan shift round left
 hold at +0.100 ns; both rerouted with no violation. The two levels' figures
 are in ``runs/signoff.csv``.
+
+Own checks
+----------
+
+``make own-checks`` ran on the recorded runs' files:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - four-state reset simulation
+     - PASS, no control output unknown after reset
+   * - scan shift through every chain at 50 MHz, routed netlists
+     - PASS, chains of 2,392, 2,392, 2,392 and 2,391 flops
+   * - bank read latency, RTL and routed netlist
+     - PASS, 5 cycles to every bank
+   * - flat timing, every mode at slow and fast
+     - PASS, the same worst slacks as sign-off's (setup +0.486 ns at slow and
+       +0.412 ns at fast, hold +0.051 ns)
+   * - floorplan record
+     - written from the final layout
+   * - DC electromigration
+     - lane PASS (worst 0.020 of a limit); chip FAIL
+
+The chip's electromigration check found every segment that it matched under
+its limit, the worst at 0.357 of the limit on a TopMetal1 strap by the north
+east of the ring, but 29 VSS segments between TopMetal1 and TopMetal2 at the
+strap column x = 760.88 um matched no via within 2 um of their nodes, whose
+two ends the solver put about 7 um apart. The check fails on them, as it must
+on any segment that it cannot place, and the item stays open.
+
