@@ -286,10 +286,17 @@ proc segment_width { layer x0 y0 x1 y1 } {
   return -1
 }
 
-# Cut layer and cut count of the via nearest two nodes
+# Cut layer and cut count of the via nearest a segment between two layers
+# The solver puts the two nodes of a via segment on grids of their own
+# layers, several microns apart on the top metals, so the via is judged by
+# its distance to the box that the two nodes span.
 proc segment_via { lower upper x0 y0 x1 y1 } {
   set best {}
   set best_distance -1
+  set span_xl [expr { min($x0, $x1) }]
+  set span_xh [expr { max($x0, $x1) }]
+  set span_yl [expr { min($y0, $y1) }]
+  set span_yh [expr { max($y0, $y1) }]
   foreach { x y } [list $x0 $y0 $x1 $y1] {
     set column [expr { $x / $::bin }]
     set row [expr { $y / $::bin }]
@@ -301,7 +308,7 @@ proc segment_via { lower upper x0 y0 x1 y1 } {
         }
         foreach via [dict get $::vias $key] {
           lassign $via xl yl xh yh
-          set distance [expr { hypot(max(0, max($xl - $x, $x - $xh)), max(0, max($yl - $y, $y - $yh))) }]
+          set distance [expr { hypot(max(0, max($xl - $span_xh, $span_xl - $xh)), max(0, max($yl - $span_yh, $span_yl - $yh))) }]
           if { $best_distance < 0 || $distance < $best_distance } {
             set best_distance $distance
             set best $via
