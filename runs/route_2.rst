@@ -188,6 +188,19 @@ made again on the same layout with ``make signoff-top`` and
      - 29 of 30, 19 of 20
      - 25 of 30, 17 of 20
 
+The verdict lines of the two runs, from their logs::
+
+    SIGNOFF PASS coder_lane: 27 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults, record
+
+    PASS  equiv        6 of 6 items passed, 110 s
+    PASS  crossings    10 of 10 items passed, 115 s
+    PASS  slack        66 of 66 items passed, 147 s
+    PASS  ir           2 of 2 items passed, 744 s
+    OPEN  mutants      1 of 2 items passed, 865 s
+    PASS  lvs          27 of 27 items passed, 1360 s
+    PASS  drc          3 of 3 items passed, 3350 s
+    SIGNOFF OPEN eudialyte (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, faults, record
+
 The ECO's layout round took setup from +1.440 to +0.988 ns and hold from
 -0.158 to +0.100 ns in the flow's own timing, and its scan shift round left
 hold at +0.100 ns; both rerouted with no violation. The two levels' figures
