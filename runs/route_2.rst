@@ -228,12 +228,16 @@ Own checks
    * - floorplan record
      - written from the final layout
    * - DC electromigration
-     - lane PASS (worst 0.020 of a limit); chip FAIL
+     - PASS at both levels, worst 0.020 of a limit in the lane and 0.357 in
+       the chip, on a TopMetal1 strap by the north-east of the ring
 
-The chip's electromigration check found every segment that it matched under
-its limit, the worst at 0.357 of the limit on a TopMetal1 strap by the north
-east of the ring, but 29 VSS segments between TopMetal1 and TopMetal2 at the
-strap column x = 760.88 um matched no via within 2 um of their nodes, whose
-two ends the solver put about 7 um apart. The check fails on them, as it must
-on any segment that it cannot place, and the item stays open.
+The chip's first electromigration run failed: 29 VSS segments between
+TopMetal1 and TopMetal2 at the strap column x = 760.88 um matched no via
+within 2 um of either node. The vias were there (the TopVia2 array at
+758.88 to 762.88 and 607.68 to 611.68 um for the segment from 760.88, 604.80
+to 755.88, 609.68), but the solver puts a via segment's nodes on the grids of
+their own layers, up to about 7 um apart. The check now measures a via's
+distance to the box that the two nodes span, with the limits unchanged; its
+cases still pass and fail as before, and the second run placed every
+segment.
 
