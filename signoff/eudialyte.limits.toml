@@ -82,3 +82,8 @@ load_ff = 10000
 [[goal]]
 figure = "bench_samples_per_kcycle"
 min = 1000
+
+# Outline fixed at RTL freeze: 2,567 um square die from the 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 6589489
