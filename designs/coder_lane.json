@@ -1,6 +1,7 @@
 {
   "top": "coder_lane",
   "files": [
+    "rtl/lane_table.sv",
     "rtl/clock_gate.sv",
     "rtl/coder_lane_measure.sv",
     "rtl/coder_lane_fields.sv",
@@ -22,6 +23,7 @@
   "bench": {
     "top": "eudialyte_tb",
     "files": [
+      "rtl/lane_table.sv",
       "rtl/async_fifo.sv",
       "rtl/bank_crossbar.sv",
       "rtl/bank_station.sv",

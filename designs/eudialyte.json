@@ -1,6 +1,7 @@
 {
   "top": "eudialyte",
   "files": [
+    "rtl/lane_table.sv",
     "rtl/async_fifo.sv",
     "rtl/bank_crossbar.sv",
     "rtl/bank_station.sv",

@@ -1,13 +1,18 @@
 // Coder lane
 
-module coder_lane (
+module coder_lane #(
+  // The hardened lane is built with the default, the chip's lane count
+  parameter int N_LANES = 4,
+  localparam int CONTEXTS = lane_table::most_contexts(N_LANES),
+  localparam int CONTEXT_BITS = CONTEXTS > 1 ? $clog2(CONTEXTS) : 1
+) (
   input  logic             clk,
   input  logic             rst_n,
 
   // Group tokens from the dispatcher
   input  logic             grp_valid,
   output logic             grp_ready,
-  input  logic [1:0]       grp_context,
+  input  logic [CONTEXT_BITS-1:0] grp_context,
   input  logic [2:0]       grp_band,
   input  logic [1:0]       grp_slot,
   input  logic             grp_first,
@@ -67,7 +72,8 @@ module coder_lane (
   logic [4:0]                  measured_count;
 
   logic                        measure_valid;
-  logic [1:0]                  measure_context;
+  logic [CONTEXT_BITS-1:0]     measure_context;
+  logic [CONTEXT_BITS-1:0]     measure_index;
   logic [2:0]                  measure_band;
   logic [1:0]                  measure_slot;
   logic                        measure_first;
@@ -79,7 +85,7 @@ module coder_lane (
   logic [4:0]                  measure_count;
   logic                        measure_load;
 
-  logic [2:0][4:0]             previous_count;
+  logic [CONTEXTS-1:0][4:0]    previous_count;
   logic [4:0]                  measure_previous;
   logic [26:0]                 built_field_first;
   logic [2:0][18:0]            built_field_rest;
@@ -87,7 +93,8 @@ module coder_lane (
 
   phase_t                      phase;
   logic [1:0]                  group_index;
-  logic [1:0]                  group_context;
+  logic [CONTEXT_BITS-1:0]     group_context;
+  logic [CONTEXT_BITS-1:0]     active_context;
   logic [2:0]                  group_band;
   logic [1:0]                  group_slot;
   logic                        group_last;
@@ -98,14 +105,14 @@ module coder_lane (
   logic                        group_load;
   logic                        group_release;
 
-  logic [2:0][ACCUMULATOR_BITS-1:0] context_bits;
-  logic [2:0][5:0]             context_fill;
-  logic [2:0]                  context_paged;
-  logic [2:0][6:0]             context_page;
-  logic [2:0][4:0]             context_offset;
-  logic [2:0][11:0]            context_length;
-  logic [2:0][6:0]             context_first_page;
-  logic [2:0]                  context_cut;
+  logic [CONTEXTS-1:0][ACCUMULATOR_BITS-1:0] context_bits;
+  logic [CONTEXTS-1:0][5:0]    context_fill;
+  logic [CONTEXTS-1:0]         context_paged;
+  logic [CONTEXTS-1:0][6:0]    context_page;
+  logic [CONTEXTS-1:0][4:0]    context_offset;
+  logic [CONTEXTS-1:0][11:0]   context_length;
+  logic [CONTEXTS-1:0][6:0]    context_first_page;
+  logic [CONTEXTS-1:0]         context_cut;
 
   logic [ACCUMULATOR_BITS-1:0] active_bits;
   logic [5:0]                  active_fill;
@@ -222,17 +229,20 @@ module coder_lane (
     end
   end
 
+  // Take a context number beyond the last context as the last
+  function automatic logic [CONTEXT_BITS-1:0] context_index(input logic [CONTEXT_BITS-1:0] number);
+    return int'(number) < CONTEXTS ? number : CONTEXT_BITS'(CONTEXTS - 1);
+  endfunction
+
   // Predict the count from the context's last group
-  assign measure_previous = measure_first      ? 5'd0
-                          : measure_context[1] ? previous_count[2]
-                          : measure_context[0] ? previous_count[1]
-                          :                      previous_count[0];
+  assign measure_index = context_index(measure_context);
+  assign measure_previous = measure_first ? 5'd0 : previous_count[measure_index];
 
   always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
       previous_count <= '0;
     end else if (group_load && !measure_close) begin
-      previous_count[measure_context] <= measure_count;
+      previous_count[measure_index] <= measure_count;
     end
   end
 
@@ -273,28 +283,15 @@ module coder_lane (
     end
   end
 
-  // Select the active context, taking context 3 as 2
-  assign active_bits = group_context[1] ? context_bits[2]
-                     : group_context[0] ? context_bits[1]
-                     :                    context_bits[0];
-  assign active_fill = group_context[1] ? context_fill[2]
-                     : group_context[0] ? context_fill[1]
-                     :                    context_fill[0];
-  assign active_paged = group_context[1] ? context_paged[2]
-                      : group_context[0] ? context_paged[1]
-                      :                    context_paged[0];
-  assign active_page = group_context[1] ? context_page[2]
-                     : group_context[0] ? context_page[1]
-                     :                    context_page[0];
-  assign active_offset = group_context[1] ? context_offset[2]
-                       : group_context[0] ? context_offset[1]
-                       :                    context_offset[0];
-  assign active_cut = group_context[1] ? context_cut[2]
-                    : group_context[0] ? context_cut[1]
-                    :                    context_cut[0];
-  assign active_length = group_context[1] ? context_length[2]
-                       : group_context[0] ? context_length[1]
-                       :                    context_length[0];
+  // Select the active context
+  assign active_context = context_index(group_context);
+  assign active_bits = context_bits[active_context];
+  assign active_fill = context_fill[active_context];
+  assign active_paged = context_paged[active_context];
+  assign active_page = context_page[active_context];
+  assign active_offset = context_offset[active_context];
+  assign active_cut = context_cut[active_context];
+  assign active_length = context_length[active_context];
 
   // Pick this cycle's field
   assign coding = phase == PHASE_CODE;
@@ -384,33 +381,33 @@ module coder_lane (
       context_first_page <= '0;
       context_cut <= '0;
     end else if (report_taken) begin
-      context_bits[group_context] <= '0;
-      context_fill[group_context] <= '0;
-      context_paged[group_context] <= 1'b0;
-      context_page[group_context] <= '0;
-      context_offset[group_context] <= '0;
-      context_length[group_context] <= '0;
-      context_first_page[group_context] <= '0;
-      context_cut[group_context] <= 1'b0;
+      context_bits[active_context] <= '0;
+      context_fill[active_context] <= '0;
+      context_paged[active_context] <= 1'b0;
+      context_page[active_context] <= '0;
+      context_offset[active_context] <= '0;
+      context_length[active_context] <= '0;
+      context_first_page[active_context] <= '0;
+      context_cut[active_context] <= 1'b0;
     end else begin
       if (step) begin
-        context_bits[group_context] <= next_bits;
-        context_fill[group_context] <= next_fill;
+        context_bits[active_context] <= next_bits;
+        context_fill[active_context] <= next_fill;
       end
       if (word_push) begin
-        context_offset[group_context] <= active_offset + 5'd1;
-        context_length[group_context] <= active_length + 12'd1;
+        context_offset[active_context] <= active_offset + 5'd1;
+        context_length[active_context] <= active_length + 12'd1;
       end
 
       // Take the answer to a page request, which never meets a word write
       if (page_req && page_grant) begin
-        context_paged[group_context] <= 1'b1;
-        context_page[group_context] <= page_number;
-        context_offset[group_context] <= '0;
-        if (!active_paged) context_first_page[group_context] <= page_number;
+        context_paged[active_context] <= 1'b1;
+        context_page[active_context] <= page_number;
+        context_offset[active_context] <= '0;
+        if (!active_paged) context_first_page[active_context] <= page_number;
       end
       if (page_req && page_none) begin
-        context_cut[group_context] <= 1'b1;
+        context_cut[active_context] <= 1'b1;
       end
     end
   end
@@ -461,9 +458,7 @@ module coder_lane (
   assign done_valid = phase == PHASE_REPORT;
   assign done_slot = group_slot;
   assign done_band = group_band;
-  assign done_first_page = group_context[1] ? context_first_page[2]
-                         : group_context[0] ? context_first_page[1]
-                         :                    context_first_page[0];
+  assign done_first_page = context_first_page[active_context];
   assign done_length = active_length;
   assign done_cut = active_cut;
   assign done_closed = group_close;

@@ -502,13 +502,19 @@ module eudialyte (
   // Coder lanes
   // Each lane's scan segment heads the chain of the same number, so its
   // scan_in comes straight from the pad; the flow stitches the rest.
+  // Each lane holds as many contexts as the busiest lane of the table.
   for (genvar i = 0; i < N_LANES; i++) begin : gen_lane
-    coder_lane u_coder_lane (
+    localparam int CONTEXTS = lane_table::most_contexts(N_LANES);
+    localparam int CONTEXT_BITS = CONTEXTS > 1 ? $clog2(CONTEXTS) : 1;
+
+    coder_lane #(
+      .N_LANES(N_LANES)
+    ) u_coder_lane (
       .clk            (clk),
       .rst_n          (core_rst_n),
       .grp_valid      (grp_valid[i]),
       .grp_ready      (grp_ready[i]),
-      .grp_context    (grp_context[i]),
+      .grp_context    (grp_context[i][CONTEXT_BITS-1:0]),
       .grp_band       (grp_band[i]),
       .grp_slot       (grp_slot[i]),
       .grp_first      (grp_first[i]),

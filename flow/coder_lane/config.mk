@@ -8,7 +8,8 @@ export DESIGN_NAME = coder_lane
 export DESIGN_NICKNAME = coder_lane
 
 # Sources and constraints
-export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/coder_lane*.sv)) \
+export VERILOG_FILES = $(PROJECT_DIR)/rtl/lane_table.sv \
+                       $(sort $(wildcard $(PROJECT_DIR)/rtl/coder_lane*.sv)) \
                        $(PROJECT_DIR)/rtl/clock_gate.sv
 export SDC_FILE = $(PROJECT_DIR)/constraints/coder_lane_flow.sdc
 export SDC_READ_DIR = /opt/signoff

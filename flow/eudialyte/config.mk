@@ -9,7 +9,8 @@ export DESIGN_NICKNAME = eudialyte
 
 # Sources and constraints
 # The lane is hardened on its own, so only its ports are read here.
-export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export VERILOG_FILES = $(PROJECT_DIR)/rtl/lane_table.sv \
+                       $(filter-out %/lane_table.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
 export SYNTH_BLACKBOXES = coder_lane
 export SDC_FILE = $(PROJECT_DIR)/constraints/eudialyte_flow.sdc
 export SDC_READ_DIR = /opt/signoff

@@ -9,6 +9,7 @@ mkdir -p "$work"
 cd "$root"
 
 sources=(
+  rtl/lane_table.sv
   rtl/coder_lane_measure.sv
   rtl/coder_lane_fields.sv
   rtl/coder_lane.sv
