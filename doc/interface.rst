@@ -455,11 +455,12 @@ word (word 3). A drop after that starts a new marker.
      - ``lane_overrun``
      - a coefficient group was lost because a lane queue was full
 
-With four lanes a lane overrun does not occur at up to one sample per core
-cycle. If one occurs and the lost group ends its segment, that precinct and
-the precincts behind it in the buffer never leave, and once the slots are full
-every later precinct is dropped until reset. The Eudialyte-LWE specification
-describes this under Spill buffer.
+A lane overrun is not expected with four lanes at up to one sample per core
+cycle, as the Eudialyte-LWE specification explains under Spill buffer. If one
+occurs, the segment that lost a group is one group short. If the lost group
+was the last of its segment, that precinct leaves as a truncated precinct
+packet instead, and the precincts after it leave as usual. ``lane_overrun``
+stays set until a clear, and the lost sample count does not grow.
 
 Order of packets
 ~~~~~~~~~~~~~~~~

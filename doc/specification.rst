@@ -274,14 +274,32 @@ Special cases:
   freed by their slot tag. A lane that asked for a page early can leave one
   granted page with no words in a closed segment, and the same sweep frees it.
 - Lane overrun: a group that finds its queue in the dispatcher full is lost
-  and the error flag ``lane_overrun`` is set. This case has a known weakness.
-  If the lost group carries the segment's last flag, the lane never ends the
-  segment. A later truncation does not close it either, because the
-  dispatcher counts the segment as ended once its last group has arrived. The
-  precinct never finishes and holds the head of the reader's queue until
-  reset. The slots then fill, and every later precinct is dropped for want of
-  a slot. The queues are sized so that this does not happen with four lanes at one
-  sample per core cycle.
+  and the error flag ``lane_overrun`` is set. If the lost group is the last of
+  its segment, the dispatcher notes the segment's precinct for that subband
+  and puts a close for it into the queue as soon as there is room, ahead of
+  any close of a truncation. The lane abandons the segment and reports it
+  done, so the precinct leaves as a truncated header and its pages are freed
+  by their slot tag. The truncated flag is used, not the cut flag, because the
+  cut flag reports a lack of pages and a close is the only way in which a lane
+  ends a segment without its last group. The dispatcher counts the segment as
+  ended once its last group has arrived, lost or not, so a later truncation
+  does not close it again. A group lost inside a segment leaves that segment
+  one group short, which only ``lane_overrun`` reports. The lost sample count
+  does not grow in either case.
+
+  An overrun is not expected at the pins. At one sample per core cycle a
+  level-1 subband completes a group every 8 cycles and a level-2 subband one
+  every 16 cycles on average. With four lanes a lane carries at most one
+  subband of each level, so it codes at most 3 groups of 4 coefficients in 16
+  cycles. A group waits only while its lane ends a segment, waits for a page or
+  waits for its write queue. A level-1 group is lost only when the head of its
+  queue has waited for two arrivals, about 16 cycles, and a level-2 group when
+  its head has waited for one, at least 14 cycles in every run. Runs of
+  full-range noise and of random extreme-value images (up to 17 bits per
+  sample) at widths of 64, 80, 1,008 and 1,024 and heights of 4 and 24, at the
+  core rate and at 80 Msps, with link stalls that fill the buffer, cut segments
+  and drop precincts, and with frames cut short, showed no head waiting more
+  than 10 cycles at level 1 or 4 at level 2.
 
 ``stat_alarm`` rises when the free pages fall to the alarm threshold or all four
 slots are in use, and falls when the free pages reach the clear threshold and a

@@ -58,17 +58,9 @@ module lane_dispatch #(
   output logic                            ev_lane_overrun
 );
 
-  localparam int BANDS = 7;
-  localparam int NO_BAND = 7;
+  import lane_table::*;
 
-  // Subband numbers
-  localparam int LL2 = 0;
-  localparam int HL2 = 1;
-  localparam int LH2 = 2;
-  localparam int HH2 = 3;
-  localparam int HL1 = 4;
-  localparam int LH1 = 5;
-  localparam int HH1 = 6;
+  localparam int NO_BAND = 7;
 
   // Frame token kinds
   localparam logic [1:0] KIND_START = 2'd1;
@@ -84,98 +76,14 @@ module lane_dispatch #(
   localparam int L1_DEPTH = 2;
   localparam int L2_DEPTH = 1;
 
-  // Lane of each subband
-  function automatic int band_lane(input int band);
-    int result;
-    case (N_LANES)
-      3: begin
-        case (band)
-          LL2, HL1, HH2: result = 0;
-          HL2, LH1: result = 1;
-          default: result = 2;
-        endcase
-      end
-      5: begin
-        case (band)
-          LL2, HL1: result = 0;
-          HL2, LH1: result = 1;
-          HH1: result = 2;
-          LH2: result = 3;
-          default: result = 4;
-        endcase
-      end
-      6: begin
-        case (band)
-          HL1: result = 0;
-          LH1: result = 1;
-          HH1: result = 2;
-          LL2, HL2: result = 3;
-          LH2: result = 4;
-          default: result = 5;
-        endcase
-      end
-      default: begin
-        case (band)
-          LL2, HL1: result = 0;
-          HL2, LH1: result = 1;
-          LH2, HH1: result = 2;
-          default: result = 3;
-        endcase
-      end
-    endcase
-    return result;
-  endfunction
-
-  // Context of each subband in its lane, in table order
-  function automatic int band_context(input int band);
-    int result;
-    case (N_LANES)
-      3: begin
-        case (band)
-          HL1, LH1, HH1: result = 0;
-          HH2: result = 2;
-          default: result = 1;
-        endcase
-      end
-      5: begin
-        case (band)
-          LL2, HL2: result = 1;
-          default: result = 0;
-        endcase
-      end
-      6: begin
-        case (band)
-          HL2: result = 1;
-          default: result = 0;
-        endcase
-      end
-      default: begin
-        case (band)
-          LL2, HL2, LH2: result = 1;
-          default: result = 0;
-        endcase
-      end
-    endcase
-    return result;
-  endfunction
-
   // Subband of each lane context
   function automatic int context_band(input int lane, input int context_number);
     int result;
     result = NO_BAND;
     for (int band = BANDS - 1; band >= 0; band--) begin
-      if (band_lane(band) == lane && band_context(band) == context_number) result = band;
+      if (band_lane(N_LANES, band) == lane && band_context(N_LANES, band) == context_number) result = band;
     end
     return result;
-  endfunction
-
-  function automatic int lane_contexts(input int lane);
-    int count;
-    count = 0;
-    for (int band = 0; band < BANDS; band++) begin
-      if (band_lane(band) == lane) count++;
-    end
-    return count;
   endfunction
 
   logic [15:0]            frame_no;
@@ -231,6 +139,11 @@ module lane_dispatch #(
   logic [BANDS-1:0]       close_valid;
   logic [BANDS-1:0]       close_taken;
   logic [BANDS-1:0]       overrun;
+  logic [BANDS-1:0]       lost_end;
+  logic [BANDS-1:0][1:0]  lost_entry;
+  logic [BANDS-1:0]       queue_close_valid;
+  logic [BANDS-1:0][1:0]  queue_close_entry;
+  logic [BANDS-1:0]       queue_close_taken;
 
   // Keep the frame's settings from its start token
   // The first level-1 coefficients of a frame come two rows after its start
@@ -394,9 +307,9 @@ module lane_dispatch #(
         .group_first  (l1_first),
         .group_last   (l1_last_of_segment),
         .group_entry  (l1_entry),
-        .close_valid  (close_valid[band]),
-        .close_entry  (sequence_entry),
-        .close_taken  (close_taken[band]),
+        .close_valid  (queue_close_valid[band]),
+        .close_entry  (queue_close_entry[band]),
+        .close_taken  (queue_close_taken[band]),
         .head_valid   (band_valid[band]),
         .head_first   (band_first[band]),
         .head_last    (band_last[band]),
@@ -406,6 +319,9 @@ module lane_dispatch #(
         .pop          (band_pop[band]),
         .overrun      (overrun[band])
       );
+
+      assign lost_end[band] = overrun[band] && l1_last_of_segment;
+      assign lost_entry[band] = l1_entry;
     end else begin : gen_level2
       logic [17:0] coef;
 
@@ -423,9 +339,9 @@ module lane_dispatch #(
         .group_first  (l2_first),
         .group_last   (l2_last_of_segment),
         .group_entry  (l2_entry),
-        .close_valid  (close_valid[band]),
-        .close_entry  (sequence_entry),
-        .close_taken  (close_taken[band]),
+        .close_valid  (queue_close_valid[band]),
+        .close_entry  (queue_close_entry[band]),
+        .close_taken  (queue_close_taken[band]),
         .head_valid   (band_valid[band]),
         .head_first   (band_first[band]),
         .head_last    (band_last[band]),
@@ -435,7 +351,34 @@ module lane_dispatch #(
         .pop          (band_pop[band]),
         .overrun      (overrun[band])
       );
+
+      assign lost_end[band] = overrun[band] && l2_last_of_segment;
+      assign lost_entry[band] = l2_entry;
     end
+
+    // Close a segment whose last group was lost
+    // The lane would wait for that group forever, and table_ended already
+    // counts the segment, so a truncation would not close it either. The close
+    // goes in ahead of the sweep's, as soon as the queue has room. The
+    // subband's next segment starts a row later, so one owed close suffices.
+    logic       owed;
+    logic [1:0] owed_entry;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        owed <= 1'b0;
+        owed_entry <= '0;
+      end else if (lost_end[band]) begin
+        owed <= 1'b1;
+        owed_entry <= lost_entry[band];
+      end else if (queue_close_taken[band]) begin
+        owed <= 1'b0;
+      end
+    end
+
+    assign queue_close_valid[band] = owed || close_valid[band];
+    assign queue_close_entry[band] = owed ? owed_entry : sequence_entry;
+    assign close_taken[band] = queue_close_taken[band] && !owed;
 
     // Offer a resolved head, drop a dropped precinct's head
     assign band_slot[band] = table_slot[band_entry[band]];
@@ -446,7 +389,7 @@ module lane_dispatch #(
 
   // Serve each lane's contexts in turn
   for (genvar lane = 0; lane < N_LANES; lane++) begin : gen_lane
-    localparam int CONTEXTS = lane_contexts(lane);
+    localparam int CONTEXTS = lane_contexts(N_LANES, lane);
 
     logic [1:0]                      choice;
     logic [CONTEXTS-1:0]             offer;

@@ -62,6 +62,7 @@ for bench in $benches; do
       for lanes in 4 3 5 6; do
         build dispatch "-GN_LANES=$lanes" \
           "$root/tests/front/dispatch_tb.sv" \
+          "$root/rtl/lane_table.sv" \
           "$root/rtl/lane_dispatch.sv" \
           "$root/rtl/group_queue.sv"
         run dispatch "lanes_$lanes" +seed=$lanes
