@@ -5,11 +5,14 @@ module coder_lane_tb;
   localparam int QUEUE_DEPTH = 4;
   localparam int STALL_LIMIT = 3000;
 
+  // Lane 0 of four lanes carries HL1 and LL2
+  localparam int CONTEXTS = 2;
+
   logic             clk;
   logic             rst_n;
   logic             grp_valid;
   logic             grp_ready;
-  logic [1:0]       grp_context;
+  logic [0:0]       grp_context;
   logic [2:0]       grp_band;
   logic [1:0]       grp_slot;
   logic             grp_first;
@@ -89,7 +92,7 @@ module coder_lane_tb;
   int test_done_delay[$];
   int test_valid[$];
   int test_reset_at[$];
-  int test_measure[$];
+  int test_rate[$];
   string test_name[$];
   int test_token_first[$];
   int test_token_end[$];
@@ -173,6 +176,7 @@ module coder_lane_tb;
   longint      first_token_cycle;
   longint      last_report_cycle;
   bit          corrupt;
+  bit          released;
 
   function automatic bit roll(int percent);
     return $urandom_range(99) < percent;
@@ -206,12 +210,23 @@ module coder_lane_tb;
     string name;
     logic [31:0] word;
     int word_index;
+    int character;
+    string line;
 
     file = $fopen(path, "r");
     if (file == 0) begin
       fail($sformatf("cannot open %s", path));
       return;
     end
+
+    // Skip the header lines
+    forever begin
+      character = $fgetc(file);
+      if (character != "#") break;
+      code = $fgets(line, file);
+    end
+    code = $ungetc(character, file);
+
     word_index = 0;
     forever begin
       code = $fscanf(file, "%d", kind);
@@ -225,7 +240,7 @@ module coder_lane_tb;
           test_done_delay.push_back(values[3]);
           test_valid.push_back(values[4]);
           test_reset_at.push_back(values[5]);
-          test_measure.push_back(values[6]);
+          test_rate.push_back(values[6]);
           test_name.push_back(name);
           test_token_first.push_back(token_context.size());
           test_report_first.push_back(report_closed.size());
@@ -239,6 +254,11 @@ module coder_lane_tb;
           code = $fscanf(file, "%d %d %d %d %d %d %d %d %d %d", values[0], values[1], values[2],
                          values[3], values[4], values[5], values[6], values[7], values[8],
                          values[9]);
+          if (values[0] < 0 || values[0] >= CONTEXTS) begin
+            fail($sformatf("token context %0d in %s, beyond the lane's %0d contexts", values[0], path,
+                         CONTEXTS));
+            break;
+          end
           token_context.push_back(values[0]);
           token_band.push_back(values[1]);
           token_slot.push_back(values[2]);
@@ -463,7 +483,7 @@ module coder_lane_tb;
   task automatic drive(int test);
     if (!token_offered) begin
       grp_valid = 1'b0;
-      grp_context = 2'($urandom);
+      grp_context = 1'($urandom);
       grp_band = 3'($urandom);
       grp_slot = 2'($urandom);
       {grp_first, grp_last, grp_close} = 3'($urandom);
@@ -471,7 +491,7 @@ module coder_lane_tb;
     end
     if (!token_offered && token_cursor < test_token_end[test] && roll(valid_percent)) begin
       grp_valid = 1'b1;
-      grp_context = 2'(token_context[token_cursor]);
+      grp_context = 1'(token_context[token_cursor]);
       grp_band = 3'(token_band[token_cursor]);
       grp_slot = 2'(token_slot[token_cursor]);
       grp_first = token_first[token_cursor][0];
@@ -630,8 +650,12 @@ module coder_lane_tb;
   endtask
 
   task automatic step(int test);
-    @(negedge clk);
-    cycle++;
+    if (released) begin
+      released = 1'b0;
+    end else begin
+      @(negedge clk);
+      cycle++;
+    end
     drive(test);
     #1ns;
     sample(test);
@@ -656,7 +680,10 @@ module coder_lane_tb;
       @(negedge clk);
       cycle++;
     end
+
+    // Release the reset in the cycle that drives the next test's first token
     rst_n = 1'b1;
+    released = 1'b1;
   endtask
 
   // Run one test to its last report
@@ -665,6 +692,7 @@ module coder_lane_tb;
     int reports;
     int unused_pages;
     int closed_segments;
+    real rate;
 
     clear_models();
     current_name = test_name[test];
@@ -727,10 +755,15 @@ module coder_lane_tb;
                      closed_segments));
     end
     if (wr_valid || page_req || done_valid) fail("lane still busy after its last report");
-    if (test_measure[test]) begin
-      $display("  rate: %0d coefficients in %0d cycles, %0.3f per cycle", 4 * tokens,
-               last_report_cycle - first_token_cycle + 1,
-               real'(4 * tokens) / real'(last_report_cycle - first_token_cycle + 1));
+    // Check the rate against the test's floor, in coefficients per thousand cycles
+    if (test_rate[test] > 0) begin
+      rate = real'(4 * tokens) / real'(last_report_cycle - first_token_cycle + 1);
+      $display("  rate: %0d coefficients in %0d cycles, %0.3f per cycle, floor %0.3f", 4 * tokens,
+               last_report_cycle - first_token_cycle + 1, rate, real'(test_rate[test]) / 1000.0);
+      if (rate * 1000.0 < real'(test_rate[test])) begin
+        fail($sformatf("rate %0.3f coefficients per cycle, below %0.3f", rate,
+                       real'(test_rate[test]) / 1000.0));
+      end
     end
     $display("  stalled cycles: group %0d, page %0d, write %0d, report %0d", stall_group, stall_page,
              stall_write, stall_done);

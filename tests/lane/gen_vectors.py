@@ -20,8 +20,9 @@ EARLY = 6
 TEST_END = 9
 FILE_END = 0
 
-# Subbands of a lane that serves HL1, LL2 and HH2
-CONTEXT_BANDS = (4, 0, 3)
+# Subbands of lane 0 at four lanes, HL1 and LL2, by context
+CONTEXT_BANDS = (4, 0)
+CONTEXTS = len(CONTEXT_BANDS)
 
 COEF_LIMIT = 1 << 17
 
@@ -34,14 +35,14 @@ CASE_SETS = (("mixed", 1), ("offsets", 2))
 
 class Test:
     def __init__(self, name, ready=100, grant_delay=0, done_delay=0,
-                 valid=100, reset_at=0, measure=False):
+                 valid=100, reset_at=0, rate=0):
         self.name = name
         self.ready = ready
         self.grant_delay = grant_delay
         self.done_delay = done_delay
         self.valid = valid
         self.reset_at = reset_at
-        self.measure = measure
+        self.rate = rate
         self.none_requests = []
         self.tokens = []
         self.reports = []
@@ -106,6 +107,20 @@ def flush_early_segment(rng, pages):
                 return groups + [last]
 
 
+def jump_segment(rng):
+    """Groups whose first coefficient needs 16 to 18 bits, between small counts."""
+    groups = []
+    for index in range(90):
+        count = (16, 17, 18, 0, 18, 1, 16, 9)[index % 8]
+        group = random_group(rng, count)
+        if count:
+            magnitude = rng.randrange(1 << (count - 1), 1 << count)
+            group[0] = -magnitude if rng.random() < 0.5 else magnitude
+            group[0] = max(-COEF_LIMIT, min(COEF_LIMIT - 1, group[0]))
+        groups.append(group)
+    return groups
+
+
 def early_pages(coefficients, closed):
     """Pages whose successor the lane must ask for while word 30 goes out.
 
@@ -146,7 +161,7 @@ def early_pages(coefficients, closed):
 
 
 class Lane:
-    """Orders tokens of up to three contexts the way a dispatcher would."""
+    """Orders tokens of the lane's contexts the way a dispatcher would."""
 
     def __init__(self, test):
         self.test = test
@@ -194,7 +209,7 @@ class Lane:
 
 
 def rotate_contexts(lane, segments):
-    """Strict 0, 1, 2, 0, 1, 2 order while every context has groups."""
+    """Strict 0, 1, 0, 1 order while both contexts have groups."""
     cursors = [[0, 0] for _ in segments]
     while True:
         moved = False
@@ -255,12 +270,12 @@ def build_tests(seed):
     lane.run([[(0, groups, None)]], rng)
     tests.append(test)
 
-    # Three contexts in strict rotation
+    # Both contexts in strict rotation
     test = Test("rotate", ready=75, grant_delay=4, done_delay=4, valid=90)
     lane = Lane(test)
     plan = [
-        [(s % 4, random_segment(rng, rng.randint(1, 60), 0, 12), None) for s in range(4)]
-        for _ in range(3)
+        [(s % 4, random_segment(rng, rng.randint(1, 60), 0, 12), None) for s in range(6)]
+        for _ in range(CONTEXTS)
     ]
     rotate_contexts(lane, plan)
     tests.append(test)
@@ -270,8 +285,8 @@ def build_tests(seed):
     lane = Lane(test)
     plan = [
         [(0, random_segment(rng, 700, 14, 18), None)],
-        [(1, random_segment(rng, 400, 10, 16), None)],
-        [(2, random_segment(rng, 250, 0, 18), None)],
+        [(1, random_segment(rng, 400, 10, 16), None),
+         (2, random_segment(rng, 250, 0, 18), None)],
     ]
     lane.run(plan, rng)
     tests.append(test)
@@ -281,10 +296,10 @@ def build_tests(seed):
     lane = Lane(test)
     plan = [
         [(1, random_segment(rng, 200, 12, 16), None),
-         (1, random_segment(rng, 30, 4, 10), None)],
+         (1, random_segment(rng, 30, 4, 10), None),
+         (3, random_segment(rng, 10, 0, 8), None)],
         [(2, random_segment(rng, 150, 10, 18), None),
-         (2, random_segment(rng, 20, 0, 8), None)],
-        [(3, random_segment(rng, 10, 0, 8), None),
+         (2, random_segment(rng, 20, 0, 8), None),
          (3, random_segment(rng, 120, 12, 18), None)],
     ]
     lane.run(plan, rng)
@@ -297,13 +312,13 @@ def build_tests(seed):
     plan = [
         [(0, random_segment(rng, 10, 0, 10), 0),
          (0, random_segment(rng, 80, 12, 18), 47),
-         (0, random_segment(rng, 5, 0, 4), None)],
+         (0, random_segment(rng, 5, 0, 4), None),
+         (2, random_segment(rng, 64, 16, 18), 63),
+         (2, random_segment(rng, 12, 0, 3), None)],
         [(1, random_segment(rng, 6, 0, 10), 1),
          (1, random_segment(rng, 40, 0, 18), 2),
-         (1, random_segment(rng, 3, 18, 18), 3)],
-        [(2, random_segment(rng, 64, 16, 18), 63),
-         (2, random_segment(rng, 12, 0, 3), None),
-         (2, random_segment(rng, 9, 5, 9), 5)],
+         (1, random_segment(rng, 3, 18, 18), 3),
+         (3, random_segment(rng, 9, 5, 9), 5)],
     ]
     lane.run(plan, rng)
     tests.append(test)
@@ -315,9 +330,9 @@ def build_tests(seed):
                     valid=rng.choice((40, 80, 100)))
         lane = Lane(test)
         plan = []
-        for _ in range(3):
+        for _ in range(CONTEXTS):
             segments = []
-            for _ in range(rng.randint(2, 6)):
+            for _ in range(rng.randint(3, 8)):
                 groups = rng.choice((1, 2, 7, 31, 64, 130, 256))
                 low = rng.randint(0, 18)
                 high = rng.randint(low, 18)
@@ -345,8 +360,23 @@ def build_tests(seed):
     lane.run([[(0, random_segment(rng, 20, 0, 12), None)]], rng)
     tests.append(test)
 
-    # Rate: one context, one long segment, no back-pressure
-    test = Test("rate", measure=True)
+    # Sparse tokens, so that the lane's clock stops between groups
+    test = Test("idle", ready=90, grant_delay=2, done_delay=2, valid=4)
+    lane = Lane(test)
+    plan = [
+        [(s, random_segment(rng, 3, 0, 12), None),
+         (s, random_segment(rng, 40, 10, 18), 20),
+         (s, random_segment(rng, 70, 12, 18), None),
+         (s, random_segment(rng, 3, 0, 4), 0)]
+        for s in range(CONTEXTS)
+    ]
+    lane.run(plan, rng)
+    tests.append(test)
+
+    # Rate: one context, one long segment, no back-pressure. The floor of 0.96
+    # coefficients per cycle leaves 0.01 below the lane's sustained rate for the
+    # segment start and end.
+    test = Test("rate", rate=960)
     lane = Lane(test)
     lane.run([[(0, random_segment(rng, 512, 13, 16), None)]], rng)
     tests.append(test)
@@ -358,13 +388,13 @@ def build_offset_tests(seed):
     rng = random.Random(seed)
     tests = []
 
-    # Segment ends at every word offset of a page, in every context
+    # Segment ends at every word offset of a page, in both contexts
     for name, settings in (("ends", dict(ready=80, grant_delay=3, done_delay=2, valid=90)),
                            ("ends_fast", {})):
         test = Test(name, **settings)
         lane = Lane(test)
         plan = []
-        for _ in range(3):
+        for _ in range(CONTEXTS):
             offsets = list(range(PAGE_WORDS))
             rng.shuffle(offsets)
             plan.append([(rng.randrange(4), sized_segment(rng, PAGE_WORDS * (offset % 3) + offset + 1),
@@ -376,38 +406,30 @@ def build_offset_tests(seed):
     test = Test("flush", ready=95, grant_delay=1, done_delay=1)
     lane = Lane(test)
     plan = [[(context, flush_early_segment(rng, pages), None) for pages in (1, 2, 1)]
-            for context in range(3)]
+            for context in range(CONTEXTS)]
     lane.run(plan, rng)
     tests.append(test)
 
     # No free page in each context, at a first page and at a page change
-    for context in range(3):
+    for context in range(CONTEXTS):
         test = Test(f"cut{context}", ready=rng.choice((70, 100)), grant_delay=rng.randint(0, 4),
                     done_delay=rng.randint(0, 4))
         lane = Lane(test)
-        plan = [[], [], []]
+        plan = [[] for _ in range(CONTEXTS)]
         plan[context] = [(rng.randrange(4), sized_segment(rng, words), None)
                          for words in (80, 70, 40, 75, 20)]
         lane.run(plan, rng)
         test.none_requests = [0, 2, 6]
         tests.append(test)
 
-    # Large counts at first coefficients and count jumps in the third context
+    # Large counts at first coefficients and count jumps in both contexts
     test = Test("large", ready=55, grant_delay=7, done_delay=6, valid=65)
     lane = Lane(test)
-    jumps = []
-    for index in range(90):
-        count = (16, 17, 18, 0, 18, 1, 16, 9)[index % 8]
-        group = random_group(rng, count)
-        if count:
-            magnitude = rng.randrange(1 << (count - 1), 1 << count)
-            group[0] = -magnitude if rng.random() < 0.5 else magnitude
-            group[0] = max(-COEF_LIMIT, min(COEF_LIMIT - 1, group[0]))
-        jumps.append(group)
     plan = [
-        [(0, random_segment(rng, 60, 0, 18), None)],
-        [(1, random_segment(rng, 60, 10, 18), None)],
-        [(2, jumps, None), (3, random_segment(rng, 120, 16, 18), None)],
+        [(0, random_segment(rng, 60, 0, 18), None), (2, jump_segment(rng), None),
+         (1, random_segment(rng, 120, 16, 18), None)],
+        [(1, random_segment(rng, 60, 10, 18), None), (3, jump_segment(rng), None),
+         (0, random_segment(rng, 120, 16, 18), None)],
     ]
     lane.run(plan, rng)
     tests.append(test)
@@ -416,9 +438,9 @@ def build_offset_tests(seed):
     test = Test("closes", ready=85, grant_delay=2, done_delay=3, valid=90)
     lane = Lane(test)
     plan = []
-    for _ in range(3):
+    for _ in range(CONTEXTS):
         segments = []
-        for _ in range(8):
+        for _ in range(10):
             groups = sized_segment(rng, rng.choice((31, 33, 62, 64)))
             close = rng.choice((len(groups) // 2, len(groups) - 1, rng.randrange(len(groups))))
             segments.append((rng.randrange(4), groups, close))
@@ -430,10 +452,13 @@ def build_offset_tests(seed):
 
 
 def write_vectors(tests, path):
-    lines = []
+    lines = [
+        "# Generated by tests/lane/gen_vectors.py from the reference coder in model/coder.py.",
+        "# Do not edit. Rebuild with python3 tests/lane/gen_vectors.py --cases tests/cases/lane",
+    ]
     for number, test in enumerate(tests):
         lines.append(f"{TEST_START} {number} {test.ready} {test.grant_delay} "
-                     f"{test.done_delay} {test.valid} {test.reset_at} {int(test.measure)} "
+                     f"{test.done_delay} {test.valid} {test.reset_at} {test.rate} "
                      f"{test.name}")
         for request in test.none_requests:
             lines.append(f"{PAGE_NONE} {request}")
@@ -460,7 +485,7 @@ def summary(tests):
     large = {token[0] for test in tests for token in test.tokens
              if abs(token[6][0]).bit_length() >= 16}
     return (f"{len(tests)} tests, {tokens} tokens, {words} expected words, "
-            f"{early} early page requests, {len(ends)} of 93 band and end offset pairs, "
+            f"{early} early page requests, {len(ends)} of {CONTEXTS * PAGE_WORDS} band and end offset pairs, "
             f"first coefficients of 16 bits or more in contexts {sorted(large)}")
 
 
