@@ -269,21 +269,71 @@ picture:
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash scripts/layout_picture.tcl
 
 # Hand-off views
-# The chip's GDS, abstract, timing views, netlist and constraints, the lane's
-# views, the parasitics of the chip's sign-off run and the pad list.
+# The chip's GDS, abstract, timing views, netlist and constraints by mode,
+# the lane's views, the sign-off run's parasitics and the pad list, each read
+# back once written. handoff-views collects them from a finished ECO round
+# without touching the layout.
 HANDOFF := build/handoff
-.PHONY: handoff picture
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_MODES := func shift capture
+SIGNOFF_CORNER_slow := slow_1p08V_125C
+SIGNOFF_CORNER_typ := typ_1p20V_25C
+SIGNOFF_CORNER_fast := fast_1p32V_m40C
+PARASITICS := $(foreach corner,$(HANDOFF_CORNERS),$(SIGNOFF_OUT)/$(TOP)/parasitics/$(SIGNOFF_CORNER_$(corner)).spef)
+HANDOFF_FILES := $(TOP).gds $(TOP).lef $(TOP).v pads.csv $(LANE).gds $(LANE).lef $(LANE).v \
+  $(foreach corner,$(HANDOFF_CORNERS),$(TOP)_$(corner).lib $(TOP)_$(corner).spef $(LANE)_$(corner).lib) \
+  $(foreach mode,$(HANDOFF_MODES),$(TOP)_$(mode).sdc)
+.PHONY: handoff handoff-views handoff-check pad-page picture
+
 handoff: eco
-	mkdir -p $(HANDOFF)
-	$(run_eco) do-generate_abstract ABSTRACT_SOURCE=6_final CORNERS=slow
-	$(run_eco) do-generate_abstract ABSTRACT_SOURCE=6_final CORNERS=fast
-	cp $(ECO_RESULTS)/$(TOP).gds $(ECO_RESULTS)/$(TOP).lef $(HANDOFF)/
-	cp $(ECO_RESULTS)/$(TOP)_slow.lib $(ECO_RESULTS)/$(TOP)_fast.lib $(HANDOFF)/
-	cp $(ECO_RESULTS)/6_final.v $(HANDOFF)/$(TOP).v
-	cp constraints/$(TOP)_*.sdc $(HANDOFF)/
-	cp $(LANE_RESULTS)/$(LANE).lef $(LANE_RESULTS)/$(LANE)_slow.lib $(LANE_RESULTS)/$(LANE)_fast.lib $(HANDOFF)/
+	$(MAKE) --no-print-directory handoff-views
+
+# The parasitics come from the chip's sign-off run, made again when the
+# layout is newer.
+$(PARASITICS) &: $(ECO_RESULTS)/6_final.def
+	$(MAKE) --no-print-directory signoff-top
+
+# Timing view of the chip at one corner, in a session of its own
+# It takes the functional constraints without the board's driving cell, whose
+# delay would go into every input arc. The flow's typical list has no lane
+# view, because the flow never times that corner. The slow session writes
+# the abstract too.
+# $(1) corner
+flow_setting = $(shell $(call run_flow,$(TOP)) print-$(1) | sed -n 's/^$(1): //p')
+define timing_view
+	VIEW_CORNER=$(1) VIEW_DB=$(ECO_RESULTS)/6_final.odb VIEW_SDC=$(HANDOFF)/work/timing_func.sdc \
+	VIEW_LIBS="$(call flow_setting,$(shell echo $(1) | tr a-z A-Z)_LIB_FILES) $(if $(filter typ,$(1)),$(LANE_RESULTS)/$(LANE)_typ.lib)" \
+	VIEW_SPEF=$(SIGNOFF_OUT)/$(TOP)/parasitics/$(SIGNOFF_CORNER_$(1)).spef \
+	VIEW_LIB=$(HANDOFF)/$(TOP)_$(1).lib VIEW_LEF=$(if $(filter slow,$(1)),$(HANDOFF)/$(TOP).lef) \
+	  $(OPENROAD_EXE) -threads $(NUM_CORES) -exit -no_splash scripts/handoff_views.tcl \
+	  > $(HANDOFF)/work/views_$(1).log 2>&1 || { tail -n 20 $(HANDOFF)/work/views_$(1).log; exit 1; }
+	grep '^handoff:' $(HANDOFF)/work/views_$(1).log
+
+endef
+
+handoff-views: $(PARASITICS)
+	mkdir -p $(HANDOFF)/work
+	rm -f $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
+	$(foreach mode,$(HANDOFF_MODES),python3 scripts/handoff_sdc.py constraints/$(TOP)_$(mode).sdc $(HANDOFF)/$(TOP)_$(mode).sdc &&) true
+	python3 scripts/handoff_sdc.py --no-driving-cell constraints/$(TOP)_func.sdc $(HANDOFF)/work/timing_func.sdc
+	$(foreach corner,$(HANDOFF_CORNERS),$(call timing_view,$(corner)))
+	DESIGN_DB=$(ECO_RESULTS)/6_final.odb NETLIST=$(HANDOFF)/$(TOP).v \
+	  $(OPENROAD_EXE) -exit -no_splash scripts/handoff_netlist.tcl
+	cp $(ECO_RESULTS)/$(TOP).gds $(HANDOFF)/
+	$(foreach corner,$(HANDOFF_CORNERS),cp $(SIGNOFF_OUT)/$(TOP)/parasitics/$(SIGNOFF_CORNER_$(corner)).spef $(HANDOFF)/$(TOP)_$(corner).spef &&) true
+	cp $(LANE_VIEWS) $(HANDOFF)/
 	cp $(LANE_RESULTS)/6_final.gds $(HANDOFF)/$(LANE).gds
-	for corner in slow_1p08V_125C fast_1p32V_m40C; do \
-	  cp $(SIGNOFF_OUT)/$(TOP)/parasitics/$$corner.spef $(HANDOFF)/$(TOP)_$$corner.spef || exit 1; \
-	done
-	DEF_FILE=$(ECO_RESULTS)/6_final.def PAD_LIST=$(HANDOFF)/pads.csv python3 scripts/pad_list.py
+	cp $(LANE_RESULTS)/6_final.v $(HANDOFF)/$(LANE).v
+	DEF_FILE=$(ECO_RESULTS)/6_final.def PAD_LIST=$(HANDOFF)/pads.csv PAD_PAGE=doc/pads.rst python3 scripts/pad_list.py
+	$(MAKE) --no-print-directory handoff-check
+
+# Read-back of every view, as a user of the chip or the lane would load it
+handoff-check:
+	HANDOFF=$(HANDOFF) scripts/handoff_check.sh
+
+# Pad list page
+# doc/pads.rst is written by this target, and by handoff-views, from the
+# final layout.
+PAD_DEF ?= $(ECO_RESULTS)/6_final.def
+pad-page:
+	DEF_FILE=$(PAD_DEF) PAD_PAGE=doc/pads.rst python3 scripts/pad_list.py
