@@ -6,7 +6,7 @@ archive links, built as a full chip on IHP SG13G2. It takes 14-bit samples from
 a flat-panel detector readout, applies a two-level reversible integer 5/3
 wavelet transform, codes every coefficient without loss and sends the coded
 precincts over a 16-bit link. The core runs at 115 MHz and takes one sample in
-every core cycle. The chip has 12 SRAMs, a 72-pad ring and about 45,000 cells
+every core cycle. The chip has 12 SRAMs, a 72-pad ring and about 43,400 cells
 against the 30,000 planned.
 
 What you see at the pins is given in the Eudialyte-LWE interface document. This
@@ -49,12 +49,12 @@ Samples move from the west edge to the east edge.
      - groups coefficients in fours, opens and closes precincts, maps the seven
        subbands onto the lanes
      - 500
-     - 4,986
+     - 5,138
    * - coder lanes
      - ``coder_lane`` (hardened, N_LANES copies)
      - bit-plane-count coding, up to one coefficient per cycle, 32-bit words
      - 3,250 each
-     - 3,684 each
+     - 3,278 each
    * - crossbar
      - ``bank_crossbar``
      - lane write queues, N_LANES writers and the reorder reader onto eight
@@ -86,16 +86,17 @@ Samples move from the west edge to the east edge.
 
 The synthesized figures come from synthesis of each unit alone at the slow
 corner, before scan. They are not taken from the chip's netlist. The chip's own
-synthesis gives 30,329 cells at the top level and 3,684 in each lane, so
-45,065 in all with four lanes, against the 30,000 planned. The difference lies
+synthesis gives 30,334 cells at the top level and 3,278 in each lane, so
+43,446 in all with four lanes, against the 30,000 planned. The difference lies
 in the queues and tables that are built from flip-flops. The dispatcher's
 group queues alone hold about 1,080 flip-flops, and each takes three cells
 because the library has no flip-flop with an enable. With three lanes the
-total would be about 41,500, nearer the plan, but three lanes do not hold the
+total would be about 41,400, nearer the plan, but three lanes do not hold the
 rate.
 
-N_LANES is 4. Each lane keeps three subband contexts, and the RTL also takes
-3, 5 or 6 lanes with the table below. A lane sustains about 0.97 coefficients
+N_LANES is 4, and the RTL also takes 3, 5 or 6 lanes with the table below.
+Each lane holds one subband context for each subband of the busiest lane in
+the table, so two at four, five or six lanes and three only at three lanes. A lane sustains about 0.97 coefficients
 per cycle, not one, because every page change and every segment end costs
 cycles. With three lanes, lane 0 carries HL1, LL2 and HH2, which is exactly
 one coefficient per cycle during the rows that carry level-2 coefficients. It
@@ -421,8 +422,8 @@ Dispatcher to lane
      - 1, 1
      - handshake
    * - ``grp_context``
-     - 2
-     - context 0 to 2 in the lane
+     - 1 (2 at three lanes)
+     - context in the lane, in table order
    * - ``grp_band``
      - 3
      - subband number
