@@ -1,10 +1,10 @@
 Design review
 =============
 
-The plan was reviewed against the requirements by reviewers who had no part in
-it. Each finding below was shown with a concrete case, and the specification
-was corrected as stated. A second reading of the plan added cases S1 to S6. The
-last column names the bench run, model test or flow check that covers the
+Each finding below comes from a reading of the plan against the requirements
+and was shown with a concrete case, and the specification was corrected as
+stated. A second reading of the plan added cases S1 to S6, and a reading of
+the specification against the frozen RTL added S7 and S8. The last column names the bench run, model test or flow check that covers the
 case; the bench runs are listed in the testbench guide, the model tests in the
 model's guide.
 
@@ -147,3 +147,29 @@ model's guide.
        alarm threshold or above 128 are rejected. The alarm falls when the
        free pages reach the clear threshold and a slot is free.
      - bench run ``packets``
+   * - S7
+     - At four lanes each coder lane kept three subband contexts, though the
+       subband-to-lane table gives no lane more than two. The third context's
+       accumulator, fill, page, offset, length, first page, cut flag and
+       previous count, about 110 flip-flops with their selects, served no
+       function four times over, and only the lane's own bench could reach it.
+     - minor
+     - Each lane holds as many contexts as the busiest lane of the table, two
+       at four lanes and three only at three, with ``grp_context`` sized to
+       match. A lane falls from 3,684 to 3,278 cells.
+     - the lane's unit bench, with both contexts interleaved and a check that
+       no token names a context the lane lacks; the top bench
+   * - S8
+     - A group lost to a full dispatcher queue that carried its segment's last
+       flag left the segment open. Its precinct held the head of the reader's
+       queue, the slots filled, and every later precinct was dropped until
+       reset.
+     - serious
+     - The dispatcher remembers a lost segment end for each subband and
+       queues a close for that precinct as soon as there is room. The
+       precinct leaves as a truncated header with ``lane_overrun`` set, and a
+       later truncation does not close it again. The specification gives the
+       queue sizing that keeps an overrun away at the pins.
+     - the overrun test (a full queue forced at a last group, and a stress
+       set that asserts no overrun at the pins); the dispatcher's unit bench;
+       every top bench run checks that ``lane_overrun`` stays clear

@@ -293,14 +293,18 @@ Special cases:
   every 16 cycles on average. With four lanes a lane carries at most one
   subband of each level, so it codes at most 3 groups of 4 coefficients in 16
   cycles. A group waits only while its lane ends a segment, waits for a page or
-  waits for its write queue. A level-1 group is lost only when the head of its
-  queue has waited for two arrivals, about 16 cycles, and a level-2 group when
-  its head has waited for one, at least 14 cycles in every run. Runs of
-  full-range noise and of random extreme-value images (up to 17 bits per
-  sample) at widths of 64, 80, 1,008 and 1,024 and heights of 4 and 24, at the
-  core rate and at 80 Msps, with link stalls that fill the buffer, cut segments
-  and drop precincts, and with frames cut short, showed no head waiting more
-  than 10 cycles at level 1 or 4 at level 2.
+  waits for its write queue, or while a truncation's closes stand ahead of it.
+  A group is lost when the entry one queue depth ahead of it has not left by
+  the time it arrives. The overrun test's stress set (full-range noise and
+  random extreme-value images at the core rate, widths of 64, 80 and 1,024,
+  link stalls that fill the buffer, cut segments and drop precincts, and
+  frames cut short) leaves a least margin of 6 cycles at level 1 and 11 at
+  level 2 between that departure and the next arrival. A queue head waited at
+  most 13 cycles at level 1 and 8 at level 2, the longest behind the closes of
+  a truncation. Each subband holds one owed close. A second lost segment end
+  of the same subband before the first close enters its queue would replace
+  it, but that needs a lane held off for a whole precinct, and no lane waits
+  that long for a page, a bank or a report.
 
 ``stat_alarm`` rises when the free pages fall to the alarm threshold or all four
 slots are in use, and falls when the free pages reach the clear threshold and a

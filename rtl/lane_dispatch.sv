@@ -360,7 +360,8 @@ module lane_dispatch #(
     // The lane would wait for that group forever, and table_ended already
     // counts the segment, so a truncation would not close it either. The close
     // goes in ahead of the sweep's, as soon as the queue has room. The
-    // subband's next segment starts a row later, so one owed close suffices.
+    // subband's next segment end comes a precinct later, and no lane is held
+    // off that long, so one owed close suffices.
     logic       owed;
     logic [1:0] owed_entry;
 

@@ -206,6 +206,12 @@ module dispatch_tb #(
   int     drops_made = 0;
   int     truncs_seen = 0;
 
+  // What a lane released after overruns takes, by subband
+  int     released_lane = -1;
+  bit     released_close [BANDS][4];
+  bit     released_open [BANDS];
+  int     released_items [BANDS];
+
   int     source_width_of [int];
   int     source_height_of [int];
   int     source_frame_no_of [int];
@@ -418,6 +424,13 @@ module dispatch_tb #(
         band = grp_band[lane];
         if (band >= BANDS || table_lane(band) != lane || table_context(band) != grp_context[lane]) begin
           fail($sformatf("lane %0d context %0d got subband %0d", lane, grp_context[lane], band));
+        end else if (lane == released_lane) begin
+          released_items[band]++;
+          if (grp_close[lane]) released_close[band][grp_slot[lane]] = 1'b1;
+          if (grp_first[lane]) released_open[band] = 1'b1;
+          if (grp_close[lane] || grp_last[lane]) released_open[band] = 1'b0;
+          lane_held_end[lane][lane_held[lane]] = grp_close[lane] || grp_last[lane];
+          lane_held[lane]++;
         end else if (expected_count(band) == 0) begin
           fail($sformatf("lane %0d: subband %0d group with none expected", lane, band));
         end else begin
@@ -585,6 +598,7 @@ module dispatch_tb #(
   // Scenarios
   initial begin
     real full_rate;
+    int key;
     reset_all();
 
     // Three lanes carry one coefficient per cycle at one sample per cycle, so
@@ -663,7 +677,32 @@ module dispatch_tb #(
     while (l1_schedule.size() != 0 || l2_schedule.size() != 0) @(negedge clk);
     if (overruns_seen == 0) fail("no overrun from a lane held off");
     else $display("dispatch: lane %0d held off, %0d overrun pulses", stalled_lane, overruns_seen);
+
+    // Release the lane: a close for precinct 1 must come and end the segment
+    // The queue stays full across both segment ends of the frame, so the
+    // close owed for precinct 0 is replaced by the one for precinct 1 before
+    // it can enter, and the segment of precinct 0 ends with that close.
+    for (int band = 0; band < BANDS; band++) begin
+      released_open[band] = 1'b0;
+      released_items[band] = 0;
+      for (int slot = 0; slot < 4; slot++) released_close[band][slot] = 1'b0;
+    end
+    released_lane = stalled_lane;
     stalled_lane = -1;
+    wait_source();
+    repeat (100) @(negedge clk);
+    for (int band = 0; band < BANDS; band++) begin
+      if (table_lane(band) == released_lane) begin
+        key = key_of(source_frame, 1);
+        if (!released_close[band][precinct_slot[key]]) begin
+          fail($sformatf("subband %0d: no close for precinct 1 after its last group was lost", band));
+        end
+        if (released_open[band]) fail($sformatf("subband %0d: segment never ended after the lane was released", band));
+        $display("dispatch: lane %0d released, subband %0d took %0d groups and closes", released_lane, band,
+                 released_items[band]);
+      end
+    end
+    released_lane = -1;
     reset_all();
     schedule_frame(64, 8, full_rate);
     drain("frame after reset");
