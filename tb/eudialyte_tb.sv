@@ -25,6 +25,7 @@ module eudialyte_tb;
   localparam int TRUNCATED = 'h04;
   localparam int DISCARDED = 'h08;
   localparam int BAD_PACKET = 'h10;
+  localparam int LANE_OVERRUN = 'h20;
 
   // Phase relations of a reset release, and the least distance between edges compared
   localparam int PIXEL_BINDS = 0;
@@ -41,6 +42,7 @@ module eudialyte_tb;
   real pix_period = 12.5;
   real link_period = 10.0;
   bit clocks_started = 1'b0;
+  bit core_running = 1'b1;
   bit pix_running = 1'b1;
   bit link_running = 1'b1;
 
@@ -134,7 +136,7 @@ module eudialyte_tb;
     wait (clocks_started);
     forever begin
       #(core_period / 2.0);
-      core_clk = !core_clk;
+      if (core_running || core_clk) core_clk = !core_clk;
     end
   end
 
@@ -202,7 +204,13 @@ module eudialyte_tb;
     $finish;
   endtask
 
+  // End a run with a status request: no lane may have lost a group
   task automatic pass(input string summary);
+    read_status("end of run");
+    if ((int'(status[8]) & LANE_OVERRUN) != 0) begin
+      fail($sformatf("error flags %h at the end of the run show a lane overrun", status[8]));
+    end
+    note("lane_overrun clear at the end of the run");
     $display("[%t] %s: %s", $realtime, test_name, summary);
     $display("BENCH PASS");
     $finish;
@@ -1073,6 +1081,8 @@ module eudialyte_tb;
   task automatic run_clockstop();
     int requests_before;
     int busy_low;
+    int status_before;
+    int precincts_before;
     u_driver.load_image({CASES, "edges_0.img.hex"}, 0);
     u_driver.load_image({CASES, "edges_2.img.hex"}, 256);
 
@@ -1145,7 +1155,49 @@ module eudialyte_tb;
     send_settings(64, 4);
     send_frame("edges_0", 0);
     wait_drained("frame after the ignored one", 50.0);
-    pass($sformatf("pixel and link clocks stopped across reset, running frame ignored, %0d precincts bit-exact",
+
+    // Core clock stopped across reset: the pixel side takes nothing
+    // A settings packet, a status request and a whole frame come while the core
+    // domain is in reset, and core_clk restarts inside a second frame.
+    note("core_clk stopped across reset");
+    core_running = 1'b0;
+    #(100.0);
+    status_before = u_receiver.status_received;
+    precincts_before = u_receiver.precincts_received;
+    pulse_reset(RESET_NS);
+    wait_first_access();
+    send_settings(64, 8);
+    send_command(REQUEST);
+    u_driver.load_rows({CASES, "edges_2.rows.hex"});
+    u_driver.frame_begin();
+    u_driver.idle(ROW_GAP);
+    u_driver.send_rows(256, 0, 8, ROW_GAP);
+    u_driver.frame_end();
+    u_driver.idle(ROW_GAP);
+    if (u_receiver.status_received != status_before || u_receiver.precincts_received != precincts_before ||
+        u_receiver.in_packet) begin
+      fail("a packet left the link with core_clk stopped");
+    end
+    fork
+      begin
+        u_driver.frame_begin();
+        u_driver.idle(ROW_GAP);
+        u_driver.send_rows(256, 0, 8, ROW_GAP);
+        u_driver.frame_end();
+        u_driver.idle(ROW_GAP);
+      end
+      begin
+        wait (u_driver.row_count == 2 && pix_line);
+        core_running = 1'b1;
+        note("core_clk restarted inside a frame");
+      end
+    join
+    check_power_up_state("core clock restart", 0);
+    u_receiver.load_expected({CASES, "edges_0.exp.hex"}, 0);
+    send_settings(64, 4);
+    send_frame("edges_0", 0);
+    wait_drained("frame after the core clock restart", 50.0);
+    pass($sformatf("each clock stopped across reset, running frames ignored, %0d precincts bit-exact",
                    u_receiver.precincts_exact));
   endtask
 

@@ -21,6 +21,7 @@ module link_receiver #(
   localparam logic [15:0] SYNC_MARKER = 16'hE7D3;
   localparam int STATUS_WORDS = 15;
   localparam int MARKER_WORDS = 6;
+  localparam int LANE_OVERRUN = 'h20;
 
   localparam int WAITING = 0;
   localparam int EXACT = 1;
@@ -378,6 +379,9 @@ module link_receiver #(
     case (packet[0])
       SYNC_PRECINCT: check_precinct();
       SYNC_STATUS: begin
+        if ((int'(packet[8]) & LANE_OVERRUN) != 0) begin
+          fail($sformatf("status packet with error flags %h shows a lane overrun", packet[8]));
+        end
         for (int i = 0; i < STATUS_WORDS; i++) status_last[i] = packet[i];
         status_received++;
         if (packet[12][0]) status_frame_end++;
