@@ -15,6 +15,9 @@ proc place_chip_macros { } {
   foreach fault [dict get $layout faults] {
     utl::warn FLW 10 "Macro placement: $fault"
   }
+  puts [format "Macro placement: passage %.2f um for %d wires, lane channel %.2f um for %d wires, %d tracks closed a strap" \
+    [dict get $layout passage] [dict get $sizes passage_wires] [dict get $sizes lane_channel] \
+    [dict get $sizes lane_channel_wires] [dict get $sizes strap_tracks]]
 
   foreach {role x y orientation} [dict get $layout places] {
     if { [regexp {^lane(\d+)$} $role -> index] } {

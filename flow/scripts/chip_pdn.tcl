@@ -1,5 +1,7 @@
 # Chip power grid
 
+source [file join [file dirname [info script]] chip_plan.tcl]
+
 # Supply connections
 # The pads' supply pins were joined with the pad ring.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -19,12 +21,12 @@ define_pdn_grid -name core -voltage_domains CORE
 add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 5.0 \
   -core_offsets 5.0 -connect_to_pads -connect_to_pad_layers {TopMetal1 TopMetal2}
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
-add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 75.6 -offset 20.0 -extend_to_core_ring
-add_pdn_stripe -grid core -layer TopMetal2 -width 4.0 -pitch 75.6 -offset 20.0 -extend_to_core_ring
+add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch [plan_rule strap_pitch] -offset 20.0 -extend_to_core_ring
+add_pdn_stripe -grid core -layer TopMetal2 -width 4.0 -pitch [plan_rule strap_pitch] -offset 20.0 -extend_to_core_ring
 # Two via columns a strap join the rails, since a full stack at every row
 # closed about nine of the fifteen vertical Metal2 and Metal4 tracks under each
 # strap and left global routing with overflow along the strap columns
-add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns [plan_rule strap_via_columns]
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # SRAMs

@@ -18,6 +18,12 @@ set ::plan_rules {
   channel_density 0.5
   row_height 3.78
   site_width 0.48
+  strap_pitch 75.6
+  strap_via_columns 2
+  via_cut_width 0.19
+  via_cut_pitch 0.41
+  via_enclosure 0.005
+  trace_depth 8
 }
 
 proc plan_rule { name } {
@@ -165,6 +171,102 @@ proc channel_height { wires } {
   return [channel_size $wires [plan_rule horizontal_pitch] [plan_rule horizontal_share] [plan_rule row_height]]
 }
 
+# Vertical tracks that a supply strap closes
+# Each TopMetal1 strap joins the Metal1 rails at every row through a via
+# stack of a few cut columns, and the stack's pad on Metal2 and Metal4 closes
+# every vertical track that passes within a wire's spacing of it.
+proc strap_tracks { } {
+  set tech [[ord::get_db] getTech]
+  set layer [$tech findLayer Metal2]
+  set dbu [$tech getDbUnitsPerMicron]
+  set wire [expr { double([$layer getWidth]) / $dbu }]
+  set spacing [expr { double([$layer getSpacing]) / $dbu }]
+  set pad [expr { ([plan_rule strap_via_columns] - 1) * [plan_rule via_cut_pitch] + [plan_rule via_cut_width]
+                  + 2 * [plan_rule via_enclosure] }]
+  return [expr { int(ceil(($pad + 2 * $spacing + $wire) / [plan_rule vertical_pitch] - 1e-9)) }]
+}
+
+# Width of a vertical channel from its wires
+# Both supply nets strap every strap pitch, so a channel of a given width
+# holds one strap column more than twice its width over the pitch at worst,
+# and each column takes its closed tracks from Metal2 and Metal4 alike.
+proc channel_width { wires } {
+  set pitch [plan_rule vertical_pitch]
+  set routed [expr { $wires * $pitch / ([plan_rule channel_layers] * [plan_rule vertical_share]) }]
+  set closed [strap_tracks]
+  set width [expr { max($routed, [plan_rule min_channel]) }]
+  for { set round 0 } { $round < 8 } { incr round } {
+    set straps [expr { int(floor(2 * $width / [plan_rule strap_pitch])) + 1 }]
+    set next [expr { max($routed + $straps * $closed * $pitch, [plan_rule min_channel]) }]
+    if { abs($next - $width) < 1e-6 } {
+      break
+    }
+    set width $next
+  }
+  return [snap_up $width [plan_rule site_width]]
+}
+
+# Wires across a unit's edge
+# Only registers keep their unit's name in the flat netlist, so a wire counts
+# where a register's output reaches, through logic, a register or macro of
+# the other side. The netlist counts as synthesized: scan data pins are
+# still open, so the chains add nothing.
+proc sequential { inst } {
+  set master [$inst getMaster]
+  return [expr { [$master isBlock] || [regexp {^sg13g2_(s?df|dl)} [$master getName]] }]
+}
+
+proc reached_sequentials { net depth seen_name } {
+  upvar 1 $seen_name seen
+  set found {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    if { [dict exists $seen $inst] } {
+      continue
+    }
+    dict set seen $inst 1
+    if { [sequential $inst] } {
+      lappend found $inst
+      continue
+    }
+    if { $depth == 0 } {
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
+        lappend found {*}[reached_sequentials [$output getNet] [expr { $depth - 1 }] seen]
+      }
+    }
+  }
+  return $found
+}
+
+proc unit_edge_wires { block pattern } {
+  set wires 0
+  foreach inst [$block getInsts] {
+    if { ![sequential $inst] || [[$inst getMaster] isBlock] } {
+      continue
+    }
+    set inside [string match $pattern [$inst getName]]
+    foreach iterm [$inst getITerms] {
+      if { ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" } {
+        continue
+      }
+      set seen [dict create]
+      foreach other [reached_sequentials [$iterm getNet] [plan_rule trace_depth] seen] {
+        if { [string match $pattern [$other getName]] != $inside } {
+          incr wires
+          break
+        }
+      }
+    }
+  }
+  return $wires
+}
+
 # Cell area of some units
 # Only registers keep their unit's name in the flat netlist, so a unit's
 # area is its share of the registers times the mean area per register. The
@@ -232,8 +334,17 @@ proc plan_sizes { block } {
   foreach lane [dict get $macros lanes] {
     incr wires [pin_wires $lane]
   }
-  dict set sizes lane_channel [channel_size $wires [plan_rule vertical_pitch] [plan_rule vertical_share] [plan_rule site_width]]
+  dict set sizes lane_channel [channel_width $wires]
   dict set sizes lane_channel_wires $wires
+
+  # Passage between the level-2 row stores and the lanes
+  # The level-2 lifting works its stores from their channel, and its wires to
+  # the rest of the core leave that channel by its east mouth, since the west
+  # one faces the pad gap, and run north or south through the passage.
+  set wires [unit_edge_wires $block u_lifting_l2.*]
+  dict set sizes passage [channel_width $wires]
+  dict set sizes passage_wires $wires
+  dict set sizes strap_tracks [strap_tracks]
 
   # Mouth channel under the lanes
   # The lanes' inputs come from the dispatcher, which is fed from the
@@ -273,7 +384,7 @@ proc plan_layout { sizes width height } {
   set row [plan_rule row_height]
   set site [plan_rule site_width]
   foreach key {bank_width bank_height l2_width l2_height lane_width lane_height
-               bank_channel l1_channel l2_channel lane_channel mouth_channel} {
+               bank_channel l1_channel l2_channel lane_channel mouth_channel passage} {
     set $key [dict get $sizes $key]
   }
   set layout [dict create width $width height $height faults {}]
@@ -309,6 +420,11 @@ proc plan_layout { sizes width height } {
   # between the pads and the core routes on Metal2 alone, so it counts as half
   # of its width for the wires that pass the stores' west ends.
   set store_x [snap_up [expr { max($halo, [plan_rule west_strip] - [pad_gap] / [plan_rule channel_layers]) }] $site]
+
+  # Level-2 stores a passage's width west of the lanes
+  # The passage takes the room it needs first, and the west strip takes
+  # what the lanes leave beyond it.
+  set l2_x [snap_down [expr { $lanes_x - $passage - $l2_width }] $site]
   set l1_low_y [snap_up $halo $row]
   set l1_high_y [snap_up [expr { $l1_low_y + $bank_height + $l1_channel }] $row]
   set l2_high_y [snap_down [expr { $height - $halo - $l2_height }] $row]
@@ -318,8 +434,8 @@ proc plan_layout { sizes width height } {
   set places {}
   lappend places l1_store0 $store_x $l1_high_y R0
   lappend places l1_store1 $store_x $l1_low_y MX
-  lappend places l2_store0 $store_x $l2_high_y R0
-  lappend places l2_store1 $store_x $l2_low_y MX
+  lappend places l2_store0 $l2_x $l2_high_y R0
+  lappend places l2_store1 $l2_x $l2_low_y MX
   set bank_y {}
   set y [snap_down [expr { $column_y + $column_height - $bank_height }] $row]
   lappend bank_y $y R0
@@ -354,13 +470,14 @@ proc plan_layout { sizes width height } {
   dict set layout column_height $column_height
   dict set layout lanes_x $lanes_x
   dict set layout lanes_y $lanes_y
+  dict set layout passage [expr { $lanes_x - $l2_x - $l2_width }]
 
   # Rules of the stack
   if { $store_x + $bank_width + $halo > $west_x } {
     dict lappend layout faults "level-1 row stores reach the west bank column"
   }
-  if { $store_x + $l2_width + $halo > $lanes_x } {
-    dict lappend layout faults "level-2 row stores reach the lanes"
+  if { $l2_x < $store_x } {
+    dict lappend layout faults "passage between the level-2 row stores and the lanes narrower than its wires need"
   }
   if { $east_strip < $east_need } {
     dict lappend layout faults "east strip narrower than the framer needs"
