@@ -2,12 +2,46 @@
 
 set failures 0
 set checks 0
+set open_items 0
+set passed 0
+
+# Misses listed in signoff/pending
+# A row keyed floorplan-NAME, with the check's name in hyphens, holds a
+# failing check open with its reason. A listed check that passes fails, so
+# that no row outlives its miss.
+proc listed_misses { } {
+  set listed [dict create]
+  set pending [expr { [info exists ::env(PENDING_FILE)] ? $::env(PENDING_FILE) : "signoff/pending" }]
+  if { ![file exists $pending] } {
+    return $listed
+  }
+  set handle [open $pending]
+  foreach line [split [read $handle] "\n"] {
+    if { [regexp {^floorplan-(\S+)\s+(.*)$} $line -> key reason] } {
+      dict set listed $key $reason
+    }
+  }
+  close $handle
+  return $listed
+}
+set ::listed [listed_misses]
+set ::reported_keys {}
 
 proc report { name ok detail } {
-  global failures checks
+  global failures checks open_items passed
   incr checks
-  if { $ok } {
+  set key [string map {" " -} $name]
+  lappend ::reported_keys $key
+  set listed [dict exists $::listed $key]
+  if { $ok && !$listed } {
     puts "PASS  $name: $detail"
+    incr passed
+  } elseif { $ok } {
+    puts "FAIL  $name: $detail; it passes, so its row floorplan-$key in signoff/pending must go"
+    incr failures
+  } elseif { $listed } {
+    puts "OPEN  $name: $detail; listed in signoff/pending"
+    incr open_items
   } else {
     puts "FAIL  $name: $detail"
     incr failures
@@ -96,7 +130,7 @@ set core_area [expr { [um [$core dx]] * [um [$core dy]] }]
 set used [expr { $top_area + [llength $lanes] * $lane_area + $sram_area }]
 set utilization [expr { 100.0 * $used / ($core_area - $keepout * $keepout) }]
 report "starting utilization" [expr { $utilization >= 51.0 && $utilization <= 52.5 }] \
-  [format "%.1f%% (target 52%%): %.0f um2 top cells, %d x %.0f um2 lane cells, %.0f um2 SRAMs, core %.2f x %.2f um" \
+  [format "%.2f%% (target 52%%): %.0f um2 top cells, %d x %.0f um2 lane cells, %.0f um2 SRAMs, core %.2f x %.2f um" \
     $utilization $top_area [llength $lanes] $lane_area $sram_area [um [$core dx]] [um [$core dy]]]
 report "square core" [expr { abs([$core dx] - [$core dy]) <= round(3.78 * $dbu) }] \
   [format "%.2f x %.2f um, die %.2f x %.2f um" [um [$core dx]] [um [$core dy]] [um [$die dx]] [um [$die dy]]]
@@ -688,5 +722,12 @@ report "scan chains" [expr { [llength $chain_faults] == 0 && $spread <= 5.0 }] \
   [format "lengths %s (%.1f%% apart, at most 5%%)%s" [join $lengths {, }] $spread \
     [expr { [llength $chain_faults] ? ": [join $chain_faults {, }]" : "" }]]
 
-puts "[expr { $checks - $failures }] of $checks checks passed"
+# A row that names no check fails too
+foreach key [dict keys $::listed] {
+  if { [lsearch -exact $::reported_keys $key] < 0 } {
+    puts "FAIL  signoff/pending: row floorplan-$key names no check"
+    incr failures
+  }
+}
+puts "$passed of $checks checks passed, $open_items open and listed"
 exit [expr { $failures > 0 }]
