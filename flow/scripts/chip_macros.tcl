@@ -16,7 +16,7 @@ proc place_chip_macros { } {
     utl::warn FLW 10 "Macro placement: $fault"
   }
   puts [format "Macro placement: passage %.2f um for %d wires, lane channel %.2f um for %d wires, %d tracks closed a strap" \
-    [dict get $layout passage] [dict get $sizes passage_wires] [dict get $sizes lane_channel] \
+    [dict get $layout passage] [dict get $sizes passage_wires] [dict get $layout lane_channel] \
     [dict get $sizes lane_channel_wires] [dict get $sizes strap_tracks]]
 
   foreach {role x y orientation} [dict get $layout places] {

@@ -20,6 +20,7 @@ set ::plan_rules {
   site_width 0.48
   strap_pitch 75.6
   strap_via_columns 2
+  gcell 7.2
   via_cut_width 0.19
   via_cut_pitch 0.41
   via_enclosure 0.005
@@ -390,6 +391,16 @@ proc plan_layout { sizes width height } {
   set layout [dict create width $width height $height faults {}]
 
   # Lanes in two rows of two under the north edge
+  # The east column sits as far east as the keep-out lets it, and the west
+  # column's inner edge falls on the global router's grid, which counts from
+  # the die's origin. A gcell at the mouth that is half lane keeps under half
+  # its vertical tracks, and global routing overflowed there.
+  set keepout_x [expr { $width - $keepout }]
+  set origin [core_offset]
+  set east_lanes_x [snap_down [expr { $keepout_x - $halo - $lane_width }] $site]
+  set inner_edge [expr { [snap_down [expr { $origin + $east_lanes_x - $lane_channel }] [plan_rule gcell]] - $origin }]
+  set lanes_x [snap_down [expr { $inner_edge - $lane_width }] $site]
+  set lane_channel [expr { $east_lanes_x - $lanes_x - $lane_width }]
   set lanes_width [expr { 2 * $lane_width + $lane_channel }]
   set lanes_y [snap_down [expr { $height - $halo - 2 * $lane_height - $halo - $row }] $row]
   set upper_lanes_y [snap_up [expr { $lanes_y + $lane_height + $halo }] $row]
@@ -398,10 +409,6 @@ proc plan_layout { sizes width height } {
   set column_height [expr { 4 * $bank_height + 2 * $bank_channel + $halo }]
   set column_top [expr { $lanes_y - $mouth_channel }]
   set column_y [snap_down [expr { $column_top - $column_height }] $row]
-
-  # Lanes as far east as the keep-out lets them
-  set keepout_x [expr { $width - $keepout }]
-  set lanes_x [snap_down [expr { $keepout_x - $halo - $lanes_width }] $site]
 
   # Crossbar gap under the lane channel, at least as wide as its mouth
   set density [plan_rule region_density]
@@ -469,6 +476,7 @@ proc plan_layout { sizes width height } {
   dict set layout column_y $column_y
   dict set layout column_height $column_height
   dict set layout lanes_x $lanes_x
+  dict set layout lane_channel $lane_channel
   dict set layout lanes_y $lanes_y
   dict set layout passage [expr { $lanes_x - $l2_x - $l2_width }]
 
