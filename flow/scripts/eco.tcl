@@ -13,11 +13,18 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 
 # Time it on extracted wires
+# The timer sees an extraction only once it is read back as SPEF.
 proc report_eco { when } {
   puts [format "ECO: %s, setup %.3f ns at slow, hold %.3f ns at fast" $when \
     [worst_slack -max -scene slow] [worst_slack -min -scene fast]]
 }
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+proc extract_wires { } {
+  set spef $::env(RESULTS_DIR)/$::env(ECO_OUT)_extracted.spef
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  read_spef $spef
+}
+extract_wires
 report_eco before
 
 # Take the fillers out
@@ -33,8 +40,10 @@ if { $::env(ECO_REPAIR) eq "hold" } {
 } else {
   # Mend slew and load first
   # Extracted wires can put a driver over its Liberty capacitance limit
-  # where the estimate before routing kept it under.
-  repair_design
+  # where the estimate before routing kept it under, and sign-off's
+  # extraction read one long net 12% above this one's, so a fifth of each
+  # load limit and a tenth of each slew limit stay in hand.
+  repair_design -cap_margin 20 -slew_margin 10
   repair_timing_helper
 }
 detailed_placement
@@ -47,7 +56,7 @@ global_connect
 check_placement
 
 # Time it again
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+extract_wires
 report_eco after
 
 # Write the round's database and constraints
