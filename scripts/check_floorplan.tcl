@@ -608,7 +608,11 @@ proc buffer_output { inst } {
 
 # Next element on a scan net
 # A scan flop's SCD, a lockup latch's D or a lane's scan_in, also behind
-# buffers and the inverter pairs that timing repair puts in.
+# buffers and the inverter pairs that timing repair puts in. Hold repair in
+# scan shift strings up to a few dozen delay cells on one scan net, so the
+# search goes that deep, and the bound ends any loop.
+set ::buffer_depth 40
+
 proc next_element { net visited { depth 0 } } {
   set buffers {}
   foreach iterm [$net getITerms] {
@@ -625,7 +629,7 @@ proc next_element { net visited { depth 0 } } {
       lappend buffers $inst
     }
   }
-  if { $depth < 6 } {
+  if { $depth < $::buffer_depth } {
     foreach buffer $buffers {
       set found [next_element [[buffer_output $buffer] getNet] $visited [expr { $depth + 1 }]]
       if { [lindex $found 0] ne "NULL" } {
@@ -641,7 +645,7 @@ proc reaches { net target { depth 0 } } {
   if { $net eq $target } {
     return 1
   }
-  if { $depth >= 6 } {
+  if { $depth >= $::buffer_depth } {
     return 0
   }
   foreach iterm [$net getITerms] {
