@@ -1,19 +1,16 @@
 name,figure,value
-coder_lane,bench_cycles,42940
-coder_lane,bench_high_water_pages,107
-coder_lane,bench_samples_per_kcycle,1000
-coder_lane,cell_area_um2,70347.9
-coder_lane,core_area_um2,85781.2
-coder_lane,die_area_um2,89502.7
+coder_lane,cell_area_um2,60379.6
+coder_lane,core_area_um2,74593.6
+coder_lane,die_area_um2,77553.9
 coder_lane,excepted_endpoints,0
 coder_lane,exceptions,4
-coder_lane,hold_slack_ns,0.068057
+coder_lane,hold_slack_ns,0.070549
 coder_lane,period_ns,8.695
-coder_lane,power_mw,1.21326
-coder_lane,setup_slack_ns,1.58732
-coder_lane,synth_cells,3684
-coder_lane,timed_endpoints,3844
-coder_lane,wire_length_um,147255
+coder_lane,power_mw,3.48618
+coder_lane,setup_slack_ns,1.33159
+coder_lane,synth_cells,3278
+coder_lane,timed_endpoints,3220
+coder_lane,wire_length_um,122934
 eudialyte,bench_cycles,42940
 eudialyte,bench_high_water_pages,107
 eudialyte,bench_samples_per_kcycle,1000
