@@ -14,16 +14,16 @@ coder_lane,wire_length_um,122934
 eudialyte,bench_cycles,42940
 eudialyte,bench_high_water_pages,107
 eudialyte,bench_samples_per_kcycle,1000
-eudialyte,cell_area_um2,737869
+eudialyte,cell_area_um2,751085
 eudialyte,core_area_um2,3.38247e+06
 eudialyte,die_area_um2,6.58949e+06
-eudialyte,excepted_endpoints,10616
+eudialyte,excepted_endpoints,10700
 eudialyte,exceptions,16
-eudialyte,hold_slack_ns,0.051022
+eudialyte,hold_slack_ns,0.12646
 eudialyte,max_delays_ns,28.695
 eudialyte,period_ns,8.695
-eudialyte,power_mw,108.879
-eudialyte,setup_slack_ns,0.412058
-eudialyte,synth_cells,30329
-eudialyte,timed_endpoints,53055
-eudialyte,wire_length_um,2.90013e+06
+eudialyte,power_mw,121.471
+eudialyte,setup_slack_ns,0.240095
+eudialyte,synth_cells,30334
+eudialyte,timed_endpoints,53235
+eudialyte,wire_length_um,2.92878e+06
