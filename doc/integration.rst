@@ -8,9 +8,9 @@ drive and test it, and to rebuild and check its views. The pins and their
 protocols are in the Eudialyte-LWE interface document, and the pads one by one
 in the Pad list.
 
-Figures on this page come from the layout runs of record Route 2 and the
-read-back of the views built from them, and are named with that run. They will
-be replaced by the figures of the release run.
+Figures on this page come from the layout runs of record Route 3, which built
+release 1.0 (commit 4891388) from a clean checkout, and the read-back of the
+views built from them, and are named with that run.
 
 Hand-off views
 --------------
@@ -98,7 +98,7 @@ parasitics. It also reads the two abstracts on their own in a wrapper that
 joins every pin to a port, and times both. KLayout reads both GDS files and
 finds the top cell and the four lanes in the chip. Any fault stops make.
 
-On the views of record Route 2, the read-back printed the following.
+On the views of record Route 3, the read-back printed the following.
 
 .. list-table::
    :header-rows: 1
@@ -107,27 +107,27 @@ On the views of record Route 2, the read-back printed the following.
    * - item
      - result
    * - port names
-     - 54 signal pins of the chip and 177 of the lane in the LEF and all three
+     - 54 signal pins of the chip and 176 of the lane in the LEF and all three
        Liberty views, as in the netlists, supplies IOVDD, IOVSS, VDD and VSS
        at the chip and VDD and VSS at the lane
    * - chip netlist
-     - 39,275 cells, 4 of them lanes and 72 pad cells, 54 ports
+     - 40,430 cells, 4 of them lanes and 72 pad cells, 54 ports
    * - parasitics
      - no loaded net unannotated at any corner, 78 port or unloaded nets left
        out, no name unknown to the netlist
    * - worst setup slack, functional mode
-     - +0.486 ns at slow, +0.453 ns at typical, +0.412 ns at fast, each at
-       ``link_data[0]``
+     - +0.240 ns at slow, at ``pix_data[0]``, and +0.572 ns at typical and
+       +0.480 ns at fast, each at ``link_data[1]``
    * - worst hold slack, functional mode
-     - +0.221 ns at slow, +0.118 ns at typical, +0.051 ns at fast
+     - +0.368 ns at slow, +0.219 ns at typical, +0.126 ns at fast
    * - abstracts
-     - the chip 2,567 x 2,567 um with 58 pins, the lane 299.17 x 299.17 um
-       with 179 pins, every pin joined in the wrapper
+     - the chip 2,567 x 2,567 um with 58 pins, the lane 278.49 x 278.49 um
+       with 178 pins, every pin joined in the wrapper
    * - GDS
-     - one top cell ``eudialyte`` of 290 cells spanning the die, with
+     - one top cell ``eudialyte`` of 291 cells spanning the die, with
        ``coder_lane`` placed four times, and one top cell ``coder_lane``
 
-The slow and fast figures equal those of the chip's sign-off run.
+The figures of all three corners equal those of the chip's sign-off run.
 
 Supplies and bonding
 --------------------
@@ -259,7 +259,7 @@ The link pads are ``sg13g2_IOPadOut30mA`` and the status and scan output pads
 2.1 pF at the slow corner, below the 10 pF board load, so the timing at 10 pF
 comes from the pads' delay tables, which reach that load.
 
-The read-back of record Route 2's views found these worst slacks in functional
+The read-back of record Route 3's views found these worst slacks in functional
 mode against the figures above, with the sign-off run's parasitics.
 
 .. list-table::
@@ -271,32 +271,33 @@ mode against the figures above, with the sign-off run's parasitics.
      - setup, fast
      - hold, fast
    * - pixel input
-     - +3.591 ns
-     - +2.201 ns
-     - +5.445 ns
-     - +1.483 ns
+     - +0.240 ns
+     - +2.682 ns
+     - +4.071 ns
+     - +1.682 ns
    * - link output
-     - +0.486 ns
-     - +0.882 ns
-     - +0.412 ns
-     - +2.073 ns
+     - +0.697 ns
+     - +0.834 ns
+     - +0.480 ns
+     - +2.054 ns
    * - status
-     - +2.666 ns
-     - +7.138 ns
-     - +8.018 ns
-     - +2.721 ns
+     - +3.015 ns
+     - +6.581 ns
+     - +8.136 ns
+     - +2.530 ns
    * - ``link_ready`` to its synchronizer, within one core period
-     - +4.845 ns
+     - +3.030 ns
      - not timed
-     - +7.131 ns
+     - +6.384 ns
      - not timed
    * - ``rst_n`` into the chip, within one core period
-     - +6.595 ns
+     - +5.125 ns
      - not timed
-     - +7.826 ns
+     - +7.254 ns
      - not timed
 
-The link outputs are the chip's worst setup paths at both corners.
+The pixel input ``pix_data[0]`` is the chip's worst setup path at the slow
+corner, and the link outputs are its worst at the fast corner.
 
 Resets and the first access
 ---------------------------
@@ -362,7 +363,7 @@ Hold ``test_mode`` high and ``rst_n`` high throughout shift and capture.
    * - ``rst_n``
      - high through shift and capture
 
-.. list-table:: Chains of record Route 2
+.. list-table:: Chains of record Route 3
    :header-rows: 1
 
    * - chain
@@ -370,33 +371,33 @@ Hold ``test_mode`` high and ``rst_n`` high throughout shift and capture.
      - lockup latches
      - from
    * - 0
-     - 2,392
+     - 2,293
      - 8
      - ``scan_in[0]`` through lane 0, then the top
    * - 1
-     - 2,392
+     - 2,293
      - 1
      - ``scan_in[1]`` through lane 1, then the top
    * - 2
-     - 2,392
+     - 2,293
      - 1
      - ``scan_in[2]`` through lane 2, then the top
    * - 3
-     - 2,391
+     - 2,293
      - 6
      - ``scan_in[3]`` through lane 3, then the top
 
-Chain i starts with lane i's own chain of 615 flip-flops, whose ``scan_in``
+Chain i starts with lane i's own chain of 511 flip-flops, whose ``scan_in``
 is ``scan_in[i]`` itself, and goes on through the top's flip-flops to
 ``scan_out[i]``. A lockup latch (``sg13g2_dllrq_1``, transparent while its
 clock is low) sits wherever a chain passes from one clock tree to another, and
 adds no shift cycle. The shift simulation of the routed netlists passed on all
-four chains at 50 MHz in record Route 2.
+four chains at 50 MHz in record Route 3.
 
 The tester drives ``scan_in``, ``scan_en`` and the other inputs within 5 ns
 after the rising edge of ``core_clk`` and strobes the outputs from 15 ns after
 that edge up to the next rising edge. To load and unload the chains, shift
-2,392 cycles with ``scan_en`` high. Clock gates take ``scan_en`` as their test
+2,293 cycles with ``scan_en`` high. Clock gates take ``scan_en`` as their test
 enable, so every register shifts. To capture, drive ``scan_en`` low after the
 last shift edge, pulse ``core_clk`` once with every clock gate following its
 functional enable, then raise ``scan_en`` and shift the response out while the
@@ -405,13 +406,16 @@ next pattern goes in.
 Power
 -----
 
-In the chip's sign-off run of record Route 2, the workload (a 1,024 x 24 frame
-of full-range noise at 80 Msps) took 108.9 mW, 54.4 mW of it in the pads. The
-static IR drop on the core grid was 0.764% (9.2 mV), with the real supply pads
-as the only sources, against a limit of 2.5%. Every supply segment stayed under
-its DC electromigration limit, at worst 0.357 of it on a TopMetal1 strap near
-the north-east of the ring. The coder lane's own sign-off run gave 1.21 mW on
-its bench and 0.014% of drop.
+In the chip's sign-off run of record Route 3, the workload (a 1,024 x 24 frame
+of full-range noise at 80 Msps) took 121.5 mW, 58.4 mW of it in the pads. That
+figure counts each lane at the activity of the lane's own bench, 3.49 mW a
+lane, which is an upper bound for a lane on the workload. The static IR drop on
+the core grid was 0.879% (10.5 mV) on VDD and 0.801% (9.6 mV) on VSS, with the
+real supply pads as the only sources, against a limit of 2.5%. Every supply
+segment stayed under its DC electromigration limit, at worst 0.433 of it on a
+TopMetal1 strap near the north-east of the ring. The coder lane's own sign-off
+run gave 3.49 mW on its bench, 0.042% of drop and at worst 0.061 of the
+electromigration limit, on Metal1.
 
 Process monitor keep-out
 ------------------------
@@ -423,8 +427,9 @@ TopMetal1 and TopMetal2 straps cross it.
 Open items
 ----------
 
-The chip is not signed off. Its sign-off run of record Route 2 gave SIGNOFF
-OPEN, and the coder lane's gave SIGNOFF PASS. These items are open.
+The chip is not signed off. Its recorded sign-off run of record Route 3 gave
+SIGNOFF OPEN and its release run SIGNOFF FAIL, both on the mutant score
+alone. The coder lane's runs gave SIGNOFF PASS at both. These items are open.
 
 .. list-table::
    :header-rows: 1
@@ -433,11 +438,14 @@ OPEN, and the coder lane's gave SIGNOFF PASS. These items are open.
    * - item
      - figure
    * - mutants caught at the chip
-     - 25 of 30 (83.3%) against a bar of 26 (85%), and 17 of 20 in control.
+     - 25 of 30 (83.3%) against a bar of 26 (85%), and 18 of 20 in control.
        The five survivors change nothing that a pin shows.
    * - global routing before detailed routing
-     - 1 gcell edge over its adjusted capacity by 1 track, with free tracks
-       left. Detailed routing ends clean.
+     - 2 gcell edges over their adjusted capacity by 1 track each, with free
+       tracks left. Detailed routing ends clean.
+   * - starting utilization
+     - 50.97% against the 52% target, in the outline that the RTL freeze
+       fixed, since the review changes later took cells out of the lanes
    * - cells
-     - 45,065 in all (30,329 at the top and 3,684 in each lane) against about
+     - 43,446 in all (30,334 at the top and 3,278 in each lane) against about
        30,000 planned

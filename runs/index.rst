@@ -100,3 +100,43 @@ something.
      - 0
      - 737,869
      - Route 2
+   * - passage-1
+     - eudialyte
+     - ECO layout, the passage derived from its wires
+     - +0.549 (func)
+     - 0
+     - +0.075
+     - 8 edges by 8 tracks (free tracks left)
+     - 0
+     - not read
+     - Route 3
+   * - mouth-1
+     - eudialyte
+     - ECO layout, lane 0's edge on the router's grid
+     - +0.683 (func)
+     - 0
+     - +0.071
+     - 2 edges by 1 track each (free tracks left)
+     - 0 (sign-off's ``electrical`` failed on one pin)
+     - not read
+     - Route 3
+   * - route-3
+     - coder_lane
+     - GDS and recorded sign-off, clean checkout, then release run
+     - +1.332
+     - 0
+     - +0.071
+     - 0
+     - 0
+     - 60,380
+     - Route 3
+   * - route-3
+     - eudialyte
+     - ECO on extracted wires, recorded sign-off, then release run
+     - +0.240 (func)
+     - 0
+     - +0.126
+     - 2 edges by 1 track each (free tracks left)
+     - 0
+     - 751,085
+     - Route 3
