@@ -457,6 +457,9 @@ word (word 3). A drop after that starts a new marker.
    * - 5
      - ``lane_overrun``
      - a coefficient group was lost because a lane queue was full
+   * - 6
+     - ``link_stall``
+     - a word waited 65,536 core cycles in a row for the link (release 1.1)
 
 A lane overrun is not expected with four lanes at up to one sample per core
 cycle, as the Eudialyte-LWE specification explains under Spill buffer. If one
@@ -464,6 +467,19 @@ occurs, the segment that lost a group is one group short. If the lost group
 was the last of its segment, that precinct leaves as a truncated precinct
 packet instead, and the precincts after it leave as usual. ``lane_overrun``
 stays set until a clear, and the lost sample count does not grow.
+
+Release 1.1 adds ``link_stall``, which tells you that the link has stopped
+taking words. An image that fills the spill buffer sets ``segment_cut`` or
+``precinct_dropped`` instead, so the two causes of lost data can be told
+apart. The chip counts the core cycles in which a word waits at the input of
+its 32-word link FIFO and the FIFO refuses it. The flag is set at the end of
+the 65,536th such cycle in a row, about 570 us at 115 MHz. This covers
+``link_ready`` held low, a stopped ``link_clk`` and a link domain held in
+reset. The count starts again whenever the FIFO takes a word, and a reset of
+the core domain clears it. A link that stops while no word waits sets nothing.
+The flag reaches the host in every status packet whose word 8 the chip builds
+after the flag is set, once the link takes words again. In release 1.0 bit 6
+is always zero.
 
 Order of packets
 ~~~~~~~~~~~~~~~~
@@ -520,6 +536,10 @@ all four precinct slots are in use. It falls when the free pages are at or
 above the clear threshold and a slot is free. ``stat_error`` is high while any
 error flag is set. ``stat_busy`` is high while a frame is being received, a
 precinct slot is in use, or a packet is waiting or leaving.
+
+Release 1.1 raises ``stat_error`` for a link stall too. It is the only sign of
+the stall until the link takes words again, because no status packet can leave
+before that. "Where requests meet" gives the cycle in which it rises.
 
 Resets
 ------
@@ -594,3 +614,23 @@ Where requests meet
        samples are added to the lost count.
    * - clear command and an error in one cycle
      - The new error is kept.
+   * - clear command during a link stall (release 1.1)
+     - Once the stall has lasted 65,536 cycles, it sets ``link_stall`` again
+       in every cycle until the link takes the waiting word, so a clear in
+       that time keeps the flag, as it keeps any error of its own cycle. The
+       clear acts on every other flag and count as usual.
+   * - ``link_ready`` falls with words waiting (release 1.1)
+     - ``link_stall`` is set between 65,536 + F + 2 and 65,536 + F + 5 core
+       cycles after the fall, and ``stat_error``, if it was low, rises one
+       cycle later.
+
+The stall count runs at the core side of the link FIFO, behind the
+synchronizers of ``link_ready`` and of the FIFO's read pointer, so the pins
+give a window for it and not a cycle. The window above holds at the nominal
+clock periods while the chip has words to send in every core cycle. Cycles
+are counted as rising edges of ``core_clk`` after the fall, the edge that sets
+the flag included. F is the number of words that the chip still writes into
+the link FIFO after the read of the last word that leaves reaches the core
+side, 1 to 32. In sustained traffic the FIFO is already full, so F is 1. The
+low end, F + 2, is reached only when the fall meets the idle ``link_clk``
+cycle between two packets, and otherwise the window starts at F + 3.

@@ -542,13 +542,66 @@ The other units give it single-cycle events: frame start (with the settings in
 force), frame end, bad packet, truncated, discarded with a lost count to add,
 clear and status request from the receiver; segment cut and precinct dropped
 (with frame number, index and width) from the bucket manager and lanes; lane
-overrun from the dispatcher. The bucket manager also gives the fill level, the
-high-water mark, the raw alarm and ``slots_in_use``, one bit that is high while
-any slot is in use. A clear also resets the high-water mark to the fill level.
+overrun from the dispatcher. Release 1.1 adds the link stall event from the
+framer's own stall count, which sets error flag bit 6 (``link_stall``). The
+bucket manager also gives the fill level, the high-water mark, the raw alarm
+and ``slots_in_use``, one bit that is high while any slot is in use. A clear
+also resets the high-water mark to the fill level.
 For ``stat_busy`` the framer counts the packets that it writes into the link
 FIFO. The link side counts the packets sent in Gray code, and that count is
 synchronized back to the core domain. ``stat_busy`` stays high while the two
 counts differ.
+
+Link stall count
+~~~~~~~~~~~~~~~~
+
+Release 1.1 adds the stall count, so that an archive host can tell a stopped
+link from an image that fills the buffer. What it gives at the pins is in the
+interface document under "Packets" and "Where requests meet".
+
+``stall_cycles`` is a 16-bit count in ``output_framer``. It grows in every
+cycle in which the word stage holds a word and the link FIFO refuses it, and a
+write into the FIFO clears it. The stage empties only through a write, so the
+count is zero whenever no word waits. It stops at 0xFFFF. The event
+``ev_link_stall`` is high in every refused cycle that finds the count at
+0xFFFF, which is the 65,536th refused cycle in a row and each one after it.
+The event therefore repeats for as long as the stall lasts, and a clear in
+that time keeps the flag, because a clear keeps the events of its own cycle. A
+core reset clears the count and the flags.
+
+The count runs on the free core clock. The status logic's clock gate opens
+only for an event, a request or a handshake of the packet generator, and
+``status_taken`` and ``marker_taken`` need the stage to advance, so the gate
+stays closed through a stall unless another unit sends an event. Release 1.1
+adds ``ev_link_stall`` to the gate's enable. Once a stall has lasted 65,536
+cycles, the status logic is therefore clocked in every cycle until it ends.
+
+The interface document states the flag's rise as a window after the fall of
+``link_ready``, because the count sees the refusals only behind two
+synchronizers. The window is derived here at the nominal periods, with core
+edges counted from the fall and words waiting in every core cycle.
+
+1. The first stage of ``link_ready``'s synchronizer takes the low level at the
+   first ``link_clk`` edge after the fall, or at the next one when the fall
+   lies in the setup and hold window of the first. The second stage passes it
+   one edge later, and the read at that edge is the last. Reads therefore stop
+   between one and two link cycles (10 to 20 ns) after the fall.
+2. The pointer of the last read crosses the FIFO's two-stage synchronizer into
+   the core domain in one to two core cycles. The core side holds its final
+   read pointer by 37.4 ns after the fall, which is the fifth core edge at the
+   latest, because a sixth edge comes at least 43.5 ns after the fall. It
+   holds it by the third edge at the earliest, because the last read comes
+   more than one core cycle after the fall. When the fall meets the idle link
+   cycle after a packet's last word, the read one edge earlier is the last,
+   and the second edge is possible.
+3. The framer fills the F entries that are still free, one in each cycle.
+   F is at least 1, because the last read frees an entry, and at most 32.
+4. The 65,536th refused cycle follows, and the flag register loads at its end.
+
+So ``link_stall`` is set at core edge 65,536 + F + 2 to 65,536 + F + 5 after
+the fall, and ``stat_error`` follows at the next edge. The latest case keeps
+about 6 ns to the sixth edge, which covers the input delay of ``link_ready`` at
+its pad and the difference in clock insertion delay between the two domains.
 
 Reader, crossbar and stations
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -11,6 +11,10 @@ from packets import precinct_packet
 FLAG_TRUNCATED = 1 << 2
 FLAG_DISCARDED = 1 << 3
 FLAG_BAD_PACKET = 1 << 4
+FLAG_LINK_STALL = 1 << 6
+
+# Refused cycles in a row that set link_stall
+STALL_LIMIT = 1 << 16
 
 
 @dataclass
@@ -23,6 +27,18 @@ class Config:
     apply: bool = True
     clear_flags: bool = False
     status: bool = False
+
+
+@dataclass
+class LinkStall:
+    """A link stall, in which the link FIFO refuses the framer's waiting word in
+    this many core cycles in a row.
+
+    It may stand between frames or between the rows of a frame. A clear that
+    comes during a stall acts as one just before it. The model does not follow
+    the spill buffer, so a stall changes no packet.
+    """
+    cycles: int
 
 
 @dataclass
@@ -66,6 +82,11 @@ def config_valid(config):
             and 4 <= config.height <= 4096 and config.height % 4 == 0
             and 8 <= config.alarm <= 127
             and config.alarm < config.clear <= 128)
+
+
+def stall_sets_flag(cycles):
+    """Whether a word refused in this many core cycles in a row sets link_stall."""
+    return cycles >= STALL_LIMIT
 
 
 def open_row(index):
@@ -115,7 +136,7 @@ def frame_packets(image, frame_number):
 def run(stimulus):
     """Expected precinct packets of a run that starts from reset.
 
-    stimulus is a list of Config and Frame items in the order sent.
+    stimulus is a list of Config, LinkStall and Frame items in the order sent.
     """
     result = RunResult()
     pending = result.settings
@@ -133,9 +154,16 @@ def run(stimulus):
         if config.apply:
             pending = (config.width, config.height, config.alarm, config.clear)
 
+    def take_stall(stall):
+        if stall_sets_flag(stall.cycles):
+            result.flags |= FLAG_LINK_STALL
+
     for item in stimulus:
         if isinstance(item, Config):
             take_config(item)
+            continue
+        if isinstance(item, LinkStall):
+            take_stall(item)
             continue
 
         # latch settings at the frame start
@@ -150,6 +178,9 @@ def run(stimulus):
         for row in item.rows:
             if isinstance(row, Config):
                 take_config(row)
+                continue
+            if isinstance(row, LinkStall):
+                take_stall(row)
                 continue
             if short:
                 continue

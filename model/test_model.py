@@ -9,9 +9,10 @@ from buffer import PAGES, occupancy
 from coder import (CodeError, coefficient_bits, decode_segment, delta_code,
                    encode_segment, zigzag)
 from decode import DecodeError, check_lossless, decode_stream
-from encoder import (FLAG_BAD_PACKET, FLAG_DISCARDED, FLAG_TRUNCATED, Config,
-                     Frame, finish_row, frame_bands, frame_packets, open_row,
-                     run)
+from encoder import (FLAG_BAD_PACKET, FLAG_DISCARDED, FLAG_LINK_STALL,
+                     FLAG_TRUNCATED, STALL_LIMIT, Config, Frame, LinkStall,
+                     finish_row, frame_bands, frame_packets, open_row, run,
+                     stall_sets_flag)
 from gen_cases import EDGE_COLUMNS, edge_pair, rate_image, workload_image
 from lifting import (BANDS, LEVEL_SHIFT, VerticalPass, forward_2d, forward_level,
                      inverse_2d, lift, scheduled_2d, unlift)
@@ -376,6 +377,38 @@ class EncoderTest(unittest.TestCase):
                          [(0, 1024, 8), (0, 1024, 8), (1, 64, 8), (1, 64, 8)])
         self.assertEqual(result.flags, FLAG_BAD_PACKET)
         self.assertEqual(check_lossless(result.words(), [first, second]), 2)
+
+    def test_link_stall_flag(self):
+        rng = np.random.default_rng(15)
+        image = rng.integers(0, FULL_SCALE + 1, size=(8, 64))
+        rows = [list(row) for row in image]
+        clear = Config(apply=False, clear_flags=True)
+
+        # check the limit on both sides
+        self.assertEqual(STALL_LIMIT, 65536)
+        self.assertFalse(stall_sets_flag(0))
+        self.assertFalse(stall_sets_flag(STALL_LIMIT - 1))
+        self.assertTrue(stall_sets_flag(STALL_LIMIT))
+        self.assertTrue(stall_sets_flag(10 * STALL_LIMIT))
+        result = run([Config(64, 8), LinkStall(STALL_LIMIT - 1), Frame(rows)])
+        self.assertEqual(result.flags, 0)
+
+        # stall between rows sets the flag and changes no packet
+        stalled = rows[:3] + [LinkStall(STALL_LIMIT)] + rows[3:]
+        result = run([Config(64, 8), Frame(stalled)])
+        self.assertEqual(result.flags, FLAG_LINK_STALL)
+        self.assertEqual(result.frames[0].packets, frame_packets(image, 0))
+
+        # keep it beside another flag until a clear after the stall
+        result = run([Config(64, 8), Frame(rows[:5]), LinkStall(STALL_LIMIT + 7)])
+        self.assertEqual((result.flags, result.lost), (FLAG_TRUNCATED | FLAG_LINK_STALL, 3 * 64))
+        result = run([Config(64, 8), LinkStall(STALL_LIMIT), Frame(rows[:5]), clear])
+        self.assertEqual((result.flags, result.lost), (0, 0))
+
+        # a clear during the stall clears the other flags only
+        result = run([Config(64, 8), Frame(rows[:5]), clear, LinkStall(2 * STALL_LIMIT)])
+        self.assertEqual((result.flags, result.lost), (FLAG_LINK_STALL, 0))
+        print(f"\n  link_stall from {STALL_LIMIT} refused cycles", flush=True)
 
     def test_coded_rates(self):
         workload = frame_packets(workload_image(), 0)
