@@ -12,12 +12,13 @@ gds = "build/flow/eudialyte/results/ihp-sg13g2/eudialyte/link_stall/eudialyte.gd
 
 # The release 1.0 layout stays as it was signed off. Fillers and decaps give
 # up their sites next to the anchors of the new cells, and the free sites are
-# filled again after legalization, so their placement may differ.
+# filled again after legalization. The frozen check counts no fill or decap
+# cell as a change, so they need no except entry: one that names them fails
+# as matching no change.
 [frozen]
 start = "build/flow/eudialyte/results/ihp-sg13g2/eudialyte/eco/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER_*", "decap_*"]
-reason = "fill and decap cells beside the new cells are removed to make room, and the free sites are filled again"
+reason = "the link stall change adds cells beside the release 1.0 logic and moves, resizes or removes none of its cells, macros, pads or pins"
 
 # Planned size of the change: 104 cells (17 flops, 79 gates, 4 clock, reset
 # and scan enable buffers, 2 leaf buffers, 2 flag and gate cells) and the

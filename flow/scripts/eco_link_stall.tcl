@@ -279,14 +279,14 @@ proc net { name } {
 }
 for { set bit 0 } { $bit < 16 } { incr bit } {
   set count($bit) [net "$framer.stall_cycles\\\[$bit\\\]"]
-  set toggle($bit) [net "eco_stall_toggle_$bit"]
-  set sum($bit) [net "eco_stall_sum_$bit"]
-  set next($bit) [net "eco_stall_next_$bit"]
-  set carry($bit) [net "eco_stall_carry_$bit"]
+  set toggle($bit) [net "$framer.stall_toggle_$bit"]
+  set sum($bit) [net "$framer.stall_sum_$bit"]
+  set next($bit) [net "$framer.stall_next_$bit"]
+  set carry($bit) [net "$framer.stall_carry_$bit"]
 }
 foreach name {refused taken_low taken_high count_low count_high full_low0 full_low1 full_high0 full_high1 full \
     event gate_enable no_flag flag_next state_in_header word8 kind_word word_pick word_next} {
-  set wire($name) [net "eco_stall_$name"]
+  set wire($name) [net "$framer.stall_$name"]
 }
 set flag [net "$status.error_flags\\\[6\\\]"]
 
@@ -367,7 +367,7 @@ add_cell eco_stall_state_in_header sg13g2_or2_1 $word_anchor [list A $state0 B $
 add_cell eco_stall_word8 sg13g2_nor3_1 $word_anchor [list A $index(0) B $index(1) C $index(2) Y $wire(word8)]
 add_cell eco_stall_kind_word sg13g2_and4_1 $word_anchor [list A $flag B $kind0 C $index(3) D $wire(word8) X $wire(kind_word)]
 add_cell eco_stall_word_pick sg13g2_nor2b_1 $word_anchor [list A $kind1 B_N $wire(state_in_header) Y $wire(word_pick)]
-set word_term [net eco_stall_word_term]
+set word_term [net "$framer.stall_word_term"]
 add_cell eco_stall_word_term sg13g2_and2_1 $word_anchor [list A $wire(kind_word) B $wire(word_pick) X $word_term]
 set old_next [[[$word_select getInst] findITerm A1] getNet]
 add_cell eco_stall_word_next sg13g2_or2_1 $word_anchor [list A $old_next B $word_term X $wire(word_next)]
@@ -414,9 +414,9 @@ proc branch_net { pin } {
 }
 set ::branch_nets {}
 foreach half {low high} {
-  set leaf($half) [net "eco_stall_clock_$half"]
-  set reset($half) [net "eco_stall_reset_$half"]
-  set scan_enable($half) [net "eco_stall_scan_enable_$half"]
+  set leaf($half) [net "$framer.stall_clock_$half"]
+  set reset($half) [net "$framer.stall_reset_$half"]
+  set scan_enable($half) [net "$framer.stall_scan_enable_$half"]
   add_cell eco_stall_clock_$half $leaf_master $stage_anchor [list A $clock_parent X $leaf($half)]
   add_cell eco_stall_reset_$half sg13g2_buf_2 $stage_anchor [list A [branch_net RESET_B] X $reset($half)]
   add_cell eco_stall_scan_enable_$half sg13g2_buf_2 $stage_anchor [list A [branch_net SCE] X $scan_enable($half)]
