@@ -4,7 +4,9 @@ Design review
 Each finding below comes from a reading of the plan against the requirements
 and was shown with a concrete case, and the specification was corrected as
 stated. A second reading of the plan added cases S1 to S6, and a reading of
-the specification against the frozen RTL added S7 and S8. The last column names the bench run, model test or flow check that covers the
+the specification against the frozen RTL added S7 and S8, and the review of
+the release 1.1 change added E1 to E5. The last column names the bench run,
+model test or flow check that covers the
 case; the bench runs are listed in the testbench guide, the model tests in the
 model's guide.
 
@@ -173,3 +175,54 @@ model's guide.
      - the overrun test (a full queue forced at a last group, and a stress
        set that asserts no overrun at the pins); the dispatcher's unit bench;
        every top bench run checks that ``lane_overrun`` stays clear
+   * - E1
+     - The link stall count starts where the framer's stage waits, behind the
+       two-stage synchronizer of ``link_ready`` and the link FIFO, so a top
+       bench that counts cycles from the pin cannot place the 65,536-cycle
+       boundary to the cycle
+     - serious
+     - The interface states the rule at the framer and gives a window after
+       the fall of ``link_ready``, derived from the synchronizer and FIFO
+       latency.
+     - the framer's unit bench (65,535 and 65,536 refused cycles, placed by
+       a hand-stepped link clock); bench run ``stall`` (holds just below and
+       just above the window)
+   * - E2
+     - The status unit's clock gate opens only on its events, requests and
+       packet handshakes, and none of them comes while the stage waits, so a
+       count on the gated clock would never advance and a flag event missing
+       from the gate's enable would never be sampled
+     - serious
+     - The count runs on the free core clock, and the stall event is a term
+       of the gate's enable.
+     - the framer's unit bench, which fails with the event taken out of the
+       enable; bench run ``stall``
+   * - E3
+     - The timing ECO's repair removes and resizes buffers anywhere and
+       legalizes every cell, and in its own session it reads the link
+       outputs about 1.1 ns short, so running it after the change would
+       move release 1.0 cells and repair paths that sign-off passes
+     - serious
+     - The change's script runs no repair. It locks every release 1.0 cell
+       during legalization, sizes and buffers the new cells by hand, checks
+       that every kept cell stands as it started, and judges slack by the
+       sign-off run, one corner at a time.
+     - the change's own check of kept cells; ``[frozen]`` placement, pins and
+       outline in the change's sign-off run
+   * - E4
+     - The project's own checks read the release 1.0 results and sign-off
+       run by fixed paths, so they would pass on the old layout while the
+       changed one went unchecked
+     - serious
+     - Each check takes its files as variables whose defaults keep the
+       release 1.0 paths, and ``make signoff`` gives them the change's
+       layout, chain report, netlist and sign-off run.
+     - ``make signoff`` (the own checks on the changed chip)
+   * - E5
+     - Running the function checks of both chips in CI would take the
+       mutants and coverage of the chip twice, past the 20-minute aim
+     - minor
+     - The release 1.0 chip's RTL and bench are frozen, so CI keeps only its
+       lock, design and bench checks and runs mutants and coverage on the
+       patched RTL.
+     - the CI run's step times
