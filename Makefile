@@ -11,7 +11,7 @@ SCRIPTS := flow/scripts
 LANE_VIEWS := $(LANE_RESULTS)/$(LANE).lef $(foreach corner,slow typ fast,$(LANE_RESULTS)/$(LANE)_$(corner).lib)
 
 .PHONY: lane-synth lane-place lane-route lane-gds lane-views top-synth top-place top-route top-gds eco
-.PHONY: signoff-lane signoff-top signoff floorplan-check
+.PHONY: signoff-lane signoff-top signoff-eco signoff floorplan-check
 .DEFAULT_GOAL := top-place
 
 # Each flow step takes NUM_CORES threads of its own, and the levels build in
@@ -144,11 +144,56 @@ eco: top-route
 	$(call run_flow,$(TOP)) FLOW_VARIANT=eco do-6_report do-gds
 	$(MAKE) --no-print-directory $(ECO_RESULTS)/$(TOP).gds
 
+# Late change: the link stall flag
+# Release 1.1 changes the routed chip by a scripted ECO on the database that
+# the timing rounds above leave. The RTL and bench changes stand as a patch,
+# applied to a copy of the sources. The copy is rewritten only where a file's
+# content changes, so that the synthesis behind it follows content, not dates.
+CHANGE := link_stall
+CHANGE_SOURCES := build/eco/src
+CHANGE_RESULTS := $(BUILD_DIR)/$(TOP)/results/ihp-sg13g2/$(TOP)/$(CHANGE)
+CHANGE_NETLIST := $(BUILD_DIR)/$(TOP)/synth_$(CHANGE)/$(TOP).v
+.PHONY: eco-sources eco-synth eco-change
+
+eco-sources:
+	rm -rf build/eco/staging
+	mkdir -p build/eco/staging $(CHANGE_SOURCES)
+	cp -r rtl tb tests model build/eco/staging/
+	patch -s -d build/eco/staging -p1 < eco/$(CHANGE).patch
+	rsync -rc --delete build/eco/staging/ $(CHANGE_SOURCES)/
+	rm -rf build/eco/staging
+
+# Synthesis of the changed RTL, which the equivalence checks take as the
+# reference of the changed layout
+eco-synth: eco-sources lane-gds
+	$(call run_flow,$(TOP)) FLOW_VARIANT=$(CHANGE) SYNTH_NETLIST_FILES=$(abspath $(CHANGE_NETLIST)) \
+	  VERILOG_FILES="$(abspath $(CHANGE_SOURCES))/rtl/lane_table.sv $$(ls $(abspath $(CHANGE_SOURCES))/rtl/*.sv | grep -v /lane_table.sv | tr "\n" " ")" \
+	  synthesis
+
+# The change on the routed chip
+# The script adds the new cells beside the logic that they join, routes the
+# touched nets and writes its own scan chain report. The flow's final report
+# and GDS then follow as for the timing rounds.
+run_change = $(call run_flow,$(TOP)) FLOW_VARIANT=$(CHANGE) run RUN_SCRIPT=$(abspath $(SCRIPTS)/eco_link_stall.tcl)
+
+eco-change: eco eco-synth
+	rm -f $(CHANGE_RESULTS)/6_1_fill.odb $(CHANGE_RESULTS)/scan_chains.txt
+	$(run_change) RUN_LOG_NAME_STEM=6_0_change CHANGE_DB=$(ECO_RESULTS)/6_final.odb \
+	  CHANGE_SDC=$(ECO_RESULTS)/6_final.sdc CHANGE_CHAINS=$(TOP_RESULTS)/scan_chains.txt \
+	  CHANGE_LANE_CHAINS=$(LANE_RESULTS)/scan_chains.txt
+	test -f $(CHANGE_RESULTS)/6_1_fill.odb
+	test -f $(CHANGE_RESULTS)/scan_chains.txt
+	cp $(CHANGE_RESULTS)/6_1_fill.sdc $(CHANGE_RESULTS)/6_final.sdc
+	$(call run_flow,$(TOP)) FLOW_VARIANT=$(CHANGE) do-6_report do-gds
+	$(MAKE) --no-print-directory $(CHANGE_RESULTS)/$(TOP).gds
+
 # Sign-off
 # Each level's run keeps its reports under build/signoff. The full run
-# rebuilds both levels to the ECO's GDS, checks the floorplan on the final
-# layout and runs the sign-off command on each level, lane first.
-# SIGNOFF_ARGS=--record records the runs' figures in runs/signoff.csv.
+# rebuilds both levels to the ECO's GDS and the change on it, checks the
+# floorplan on the change's final layout, runs the sign-off command on the
+# lane, the release 1.0 chip and the changed chip, and then the own checks on
+# the changed chip. SIGNOFF_ARGS=--record records the runs' figures in
+# runs/signoff.csv.
 SIGNOFF_OUT := build/signoff
 SIGNOFF_ARGS ?=
 
@@ -158,24 +203,60 @@ signoff-lane:
 signoff-top:
 	signoff run signoff/$(TOP).toml -j $(NUM_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/$(TOP)
 
-signoff: eco
+signoff-eco:
+	signoff run signoff/$(TOP)_eco.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/$(TOP)_eco
+
+# The two chips' runs go side by side, SIDE_CORES threads each, the release
+# 1.0 run's output kept in a log and shown when both have ended.
+SIDE_CORES ?= 6
+signoff: eco-change
 	status=0; \
-	$(MAKE) --no-print-directory floorplan-check FLOORPLAN_DB=$(ECO_RESULTS)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory floorplan-check FLOORPLAN_DB=$(CHANGE_RESULTS)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory signoff-lane || status=1; \
-	$(MAKE) --no-print-directory signoff-top || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	mkdir -p $(SIGNOFF_OUT); \
+	$(MAKE) --no-print-directory signoff-top NUM_CORES=$(SIDE_CORES) > $(SIGNOFF_OUT)/$(TOP).log 2>&1 & \
+	top_run=$$!; \
+	$(MAKE) --no-print-directory signoff-eco NUM_CORES=$(SIDE_CORES) || status=1; \
+	wait $$top_run || status=1; \
+	cat $(SIGNOFF_OUT)/$(TOP).log; \
+	$(MAKE) --no-print-directory own-checks RELEASE=1.1 || status=1; \
 	exit $$status
 
+# Chip of the own checks, the views and the pages
+# RELEASE=1.1, the default, takes the changed chip: its layout and chain
+# report, its sign-off run and the patched RTL. RELEASE=1.0 takes the timing
+# rounds' layout, the chip's sign-off run and the frozen RTL.
+RELEASE ?= 1.1
+ifeq ($(RELEASE),1.0)
+RELEASE_BUILD := eco
+RELEASE_RESULTS := $(ECO_RESULTS)
+RELEASE_CHAINS := $(TOP_RESULTS)/scan_chains.txt
+RELEASE_RTL := rtl
+RELEASE_RUN := $(TOP)
+RELEASE_SIGNOFF_TARGET := signoff-top
+else ifeq ($(RELEASE),1.1)
+RELEASE_BUILD := eco-change
+RELEASE_RESULTS := $(CHANGE_RESULTS)
+RELEASE_CHAINS := $(CHANGE_RESULTS)/scan_chains.txt
+RELEASE_RTL := $(CHANGE_SOURCES)/rtl
+RELEASE_RUN := $(TOP)_eco
+RELEASE_SIGNOFF_TARGET := signoff-eco
+else
+$(error RELEASE is 1.0 or 1.1, not $(RELEASE))
+endif
+RELEASE_SIGNOFF := $(abspath $(SIGNOFF_OUT)/$(RELEASE_RUN))
+
 # The project's own checks of what the sign-off command does not measure,
-# on the final layout and the sign-off runs' files
+# on the release's final layout and its sign-off run's files
 .PHONY: own-checks
 own-checks:
 	status=0; \
-	$(MAKE) --no-print-directory reset-xcheck || status=1; \
-	$(MAKE) --no-print-directory scan-shift CHIP_NETLIST=$(ECO_RESULTS)/6_final.v LANE_NETLIST=$(LANE_RESULTS)/6_final.v || status=1; \
-	$(MAKE) --no-print-directory latency-netlist CHIP_NETLIST=$(ECO_RESULTS)/6_final.v LANE_NETLIST=$(LANE_RESULTS)/6_final.v || status=1; \
-	$(MAKE) --no-print-directory em-check || status=1; \
-	$(MAKE) --no-print-directory flat-timing || status=1; \
+	$(MAKE) --no-print-directory reset-xcheck CHIP_RTL=$(RELEASE_RTL) || status=1; \
+	$(MAKE) --no-print-directory scan-shift CHIP_NETLIST=$(RELEASE_RESULTS)/6_final.v LANE_NETLIST=$(LANE_RESULTS)/6_final.v \
+	  CHIP_CHAINS=$(RELEASE_CHAINS) || status=1; \
+	$(MAKE) --no-print-directory latency-netlist CHIP_NETLIST=$(RELEASE_RESULTS)/6_final.v LANE_NETLIST=$(LANE_RESULTS)/6_final.v || status=1; \
+	$(MAKE) --no-print-directory em-check CHIP_SIGNOFF=$(RELEASE_SIGNOFF) || status=1; \
+	$(MAKE) --no-print-directory flat-timing CHIP_SIGNOFF=$(RELEASE_SIGNOFF) CHIP_RESULTS=$(RELEASE_RESULTS) || status=1; \
 	$(MAKE) --no-print-directory floorplan-record || status=1; \
 	exit $$status
 
@@ -189,23 +270,27 @@ floorplan-check:
 	$(OPENROAD_EXE) -exit -no_splash scripts/check_floorplan.tcl
 
 # Own sign-off scripts
-# The netlist checks take CHIP_NETLIST and LANE_NETLIST, else the last stage
-# that each level reached, and write a stage's netlist from its database where
-# the flow left none.
+# Run alone, each check reads the release 1.0 chip unless it is given its
+# files: CHIP_NETLIST and LANE_NETLIST (else the last stage that each level
+# reached, whose netlist is written from its database where the flow left
+# none), CHIP_CHAINS for the chip's chain report, CHIP_RTL for the RTL folder,
+# CHIP_SIGNOFF for the chip's sign-off run and CHIP_RESULTS for its flow
+# results. own-checks gives them the release's files.
 .PHONY: reset-xcheck scan-shift latency-netlist em-check
 
 reset-xcheck:
-	tests/reset_xcheck/run.sh
+	XCHECK_RTL=$(CHIP_RTL) tests/reset_xcheck/run.sh
 
 scan-shift:
-	CHIP_NETLIST=$(CHIP_NETLIST) LANE_NETLIST=$(LANE_NETLIST) tests/scan_shift/run.sh
+	FLOW_DIR=$(BUILD_DIR) CHIP_NETLIST=$(CHIP_NETLIST) LANE_NETLIST=$(LANE_NETLIST) CHIP_CHAINS=$(CHIP_CHAINS) \
+	  tests/scan_shift/run.sh
 
 latency-netlist:
-	CHIP_NETLIST=$(CHIP_NETLIST) LANE_NETLIST=$(LANE_NETLIST) tests/latency/run_netlist.sh
+	FLOW_DIR=$(BUILD_DIR) CHIP_NETLIST=$(CHIP_NETLIST) LANE_NETLIST=$(LANE_NETLIST) tests/latency/run_netlist.sh
 
 em-check:
 	tests/em_check/run.sh
-	scripts/em_check.sh $(LANE) $(TOP)
+	SIGNOFF_DIR=$(abspath $(SIGNOFF_OUT)) scripts/em_check.sh $(LANE) $(or $(CHIP_SIGNOFF),$(TOP))
 
 # Flat timing
 # Each lane's routed netlist and parasitics stand in for its Liberty view, in
@@ -216,14 +301,15 @@ em-check:
 .PHONY: flat-timing floorplan-record
 FLAT_TIMER ?= sta
 flat-timing:
-	FLAT_TIMER=$(FLAT_TIMER) scripts/flat_timing.sh
+	FLOW_DIR=$(BUILD_DIR) SIGNOFF_DIR=$(abspath $(SIGNOFF_OUT)) FLAT_TIMER=$(FLAT_TIMER) \
+	  FLAT_CHIP_RUN=$(CHIP_SIGNOFF) FLAT_CHIP_RESULTS=$(CHIP_RESULTS) scripts/flat_timing.sh
 
 # Floorplan record
-# doc/floorplan_record.rst is written by this target from the final layout,
-# with the bank read latency measured in RTL and on the routed netlist.
-RECORD_DEF ?= $(ECO_RESULTS)/6_final.def
+# doc/floorplan_record.rst is written by this target from the release's final
+# layout, with the bank read latency measured in RTL and on the routed netlist.
+RECORD_DEF ?= $(RELEASE_RESULTS)/6_final.def
 floorplan-record:
-	RECORD_DEF=$(RECORD_DEF) CHIP_NETLIST=$(CHIP_NETLIST) LANE_NETLIST=$(LANE_NETLIST) \
+	FLOW_DIR=$(BUILD_DIR) RECORD_DEF=$(RECORD_DEF) CHIP_NETLIST=$(CHIP_NETLIST) LANE_NETLIST=$(LANE_NETLIST) \
 	  scripts/floorplan_record.sh
 
 # Continuous integration
@@ -261,37 +347,40 @@ ci:
 	$(if $(filter command line,$(origin NUM_CORES)),NUM_CORES=$(NUM_CORES)) .ci/run
 
 # Layout picture of the README
-# doc/eudialyte.png is written by this target from the final layout.
-PICTURE_DEF ?= $(ECO_RESULTS)/6_final.def
+# doc/eudialyte.png is written by this target from the release's final layout.
+PICTURE_DEF ?= $(RELEASE_RESULTS)/6_final.def
+PICTURE_PNG ?= doc/eudialyte.png
 picture:
 	PICTURE_LEFS="$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_io.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef $(LANE_RESULTS)/coder_lane.lef" \
-	PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=$(abspath doc/eudialyte.png) PICTURE_PIXELS=480 \
+	PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=$(abspath $(PICTURE_PNG)) PICTURE_PIXELS=480 \
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash scripts/layout_picture.tcl
 
 # Hand-off views
 # The chip's GDS, abstract, timing views, netlist and constraints by mode,
 # the lane's views, the sign-off run's parasitics and the pad list, each read
-# back once written. handoff-views collects them from a finished ECO round
-# without touching the layout.
+# back once written. handoff-views collects them from the release's finished
+# layout and its sign-off run without touching either, the changed chip unless
+# RELEASE=1.0 is given.
 HANDOFF := build/handoff
+PAD_PAGE ?= doc/pads.rst
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift capture
 SIGNOFF_CORNER_slow := slow_1p08V_125C
 SIGNOFF_CORNER_typ := typ_1p20V_25C
 SIGNOFF_CORNER_fast := fast_1p32V_m40C
-PARASITICS := $(foreach corner,$(HANDOFF_CORNERS),$(SIGNOFF_OUT)/$(TOP)/parasitics/$(SIGNOFF_CORNER_$(corner)).spef)
+PARASITICS := $(foreach corner,$(HANDOFF_CORNERS),$(RELEASE_SIGNOFF)/parasitics/$(SIGNOFF_CORNER_$(corner)).spef)
 HANDOFF_FILES := $(TOP).gds $(TOP).lef $(TOP).v pads.csv $(LANE).gds $(LANE).lef $(LANE).v \
   $(foreach corner,$(HANDOFF_CORNERS),$(TOP)_$(corner).lib $(TOP)_$(corner).spef $(LANE)_$(corner).lib) \
   $(foreach mode,$(HANDOFF_MODES),$(TOP)_$(mode).sdc)
 .PHONY: handoff handoff-views handoff-check pad-page picture
 
-handoff: eco
+handoff: $(RELEASE_BUILD)
 	$(MAKE) --no-print-directory handoff-views
 
-# The parasitics come from the chip's sign-off run, made again when the
+# The parasitics come from the release's sign-off run, made again when the
 # layout is newer.
-$(PARASITICS) &: $(ECO_RESULTS)/6_final.def
-	$(MAKE) --no-print-directory signoff-top
+$(PARASITICS) &: $(RELEASE_RESULTS)/6_final.def
+	$(MAKE) --no-print-directory $(RELEASE_SIGNOFF_TARGET)
 
 # Timing view of the chip at one corner, in a session of its own
 # It takes the functional constraints without the board's driving cell, whose
@@ -301,9 +390,9 @@ $(PARASITICS) &: $(ECO_RESULTS)/6_final.def
 # $(1) corner
 flow_setting = $(shell $(call run_flow,$(TOP)) print-$(1) | sed -n 's/^$(1): //p')
 define timing_view
-	VIEW_CORNER=$(1) VIEW_DB=$(ECO_RESULTS)/6_final.odb VIEW_SDC=$(HANDOFF)/work/timing_func.sdc \
+	VIEW_CORNER=$(1) VIEW_DB=$(RELEASE_RESULTS)/6_final.odb VIEW_SDC=$(HANDOFF)/work/timing_func.sdc \
 	VIEW_LIBS="$(call flow_setting,$(shell echo $(1) | tr a-z A-Z)_LIB_FILES) $(if $(filter typ,$(1)),$(LANE_RESULTS)/$(LANE)_typ.lib)" \
-	VIEW_SPEF=$(SIGNOFF_OUT)/$(TOP)/parasitics/$(SIGNOFF_CORNER_$(1)).spef \
+	VIEW_SPEF=$(RELEASE_SIGNOFF)/parasitics/$(SIGNOFF_CORNER_$(1)).spef \
 	VIEW_LIB=$(HANDOFF)/$(TOP)_$(1).lib VIEW_LEF=$(if $(filter slow,$(1)),$(HANDOFF)/$(TOP).lef) \
 	  $(OPENROAD_EXE) -threads $(NUM_CORES) -exit -no_splash scripts/handoff_views.tcl \
 	  > $(HANDOFF)/work/views_$(1).log 2>&1 || { tail -n 20 $(HANDOFF)/work/views_$(1).log; exit 1; }
@@ -317,14 +406,14 @@ handoff-views: $(PARASITICS)
 	$(foreach mode,$(HANDOFF_MODES),python3 scripts/handoff_sdc.py constraints/$(TOP)_$(mode).sdc $(HANDOFF)/$(TOP)_$(mode).sdc &&) true
 	python3 scripts/handoff_sdc.py --no-driving-cell constraints/$(TOP)_func.sdc $(HANDOFF)/work/timing_func.sdc
 	$(foreach corner,$(HANDOFF_CORNERS),$(call timing_view,$(corner)))
-	DESIGN_DB=$(ECO_RESULTS)/6_final.odb NETLIST=$(HANDOFF)/$(TOP).v \
+	DESIGN_DB=$(RELEASE_RESULTS)/6_final.odb NETLIST=$(HANDOFF)/$(TOP).v \
 	  $(OPENROAD_EXE) -exit -no_splash scripts/handoff_netlist.tcl
-	cp $(ECO_RESULTS)/$(TOP).gds $(HANDOFF)/
-	$(foreach corner,$(HANDOFF_CORNERS),cp $(SIGNOFF_OUT)/$(TOP)/parasitics/$(SIGNOFF_CORNER_$(corner)).spef $(HANDOFF)/$(TOP)_$(corner).spef &&) true
+	cp $(RELEASE_RESULTS)/$(TOP).gds $(HANDOFF)/
+	$(foreach corner,$(HANDOFF_CORNERS),cp $(RELEASE_SIGNOFF)/parasitics/$(SIGNOFF_CORNER_$(corner)).spef $(HANDOFF)/$(TOP)_$(corner).spef &&) true
 	cp $(LANE_VIEWS) $(HANDOFF)/
 	cp $(LANE_RESULTS)/6_final.gds $(HANDOFF)/$(LANE).gds
 	cp $(LANE_RESULTS)/6_final.v $(HANDOFF)/$(LANE).v
-	DEF_FILE=$(ECO_RESULTS)/6_final.def PAD_LIST=$(HANDOFF)/pads.csv PAD_PAGE=doc/pads.rst python3 scripts/pad_list.py
+	DEF_FILE=$(RELEASE_RESULTS)/6_final.def PAD_LIST=$(HANDOFF)/pads.csv PAD_PAGE=$(PAD_PAGE) python3 scripts/pad_list.py
 	$(MAKE) --no-print-directory handoff-check
 
 # Read-back of every view, as a user of the chip or the lane would load it
@@ -333,7 +422,7 @@ handoff-check:
 
 # Pad list page
 # doc/pads.rst is written by this target, and by handoff-views, from the
-# final layout.
-PAD_DEF ?= $(ECO_RESULTS)/6_final.def
+# release's final layout.
+PAD_DEF ?= $(RELEASE_RESULTS)/6_final.def
 pad-page:
-	DEF_FILE=$(PAD_DEF) PAD_PAGE=doc/pads.rst python3 scripts/pad_list.py
+	DEF_FILE=$(PAD_DEF) PAD_PAGE=$(PAD_PAGE) python3 scripts/pad_list.py

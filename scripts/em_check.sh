@@ -1,10 +1,11 @@
 #!/usr/bin/env bash
 # DC electromigration check of the sign-off runs
 #
-# scripts/em_check.sh LEVEL...
-# Judges the supply currents that the sign-off run of each level left in
-# build/signoff/LEVEL/ir against the technology LEF's DC current limits, on
-# the layout that the run read.
+# scripts/em_check.sh RUN...
+# Judges the supply currents that each sign-off run left in its ir folder
+# against the technology LEF's DC current limits, on the layout that the run
+# read. A RUN names a run in SIGNOFF_DIR (build/signoff), or is a path with a
+# slash to a run's folder.
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -14,12 +15,16 @@ openroad=${EM_OPENROAD:-openroad}
 cd "$root"
 
 failed=0
-for level in "$@"; do
-  layout=$signoff_dir/$level/layout/final.odb
-  currents=$(ls "$signoff_dir/$level"/ir/*.current.csv 2> /dev/null)
-  echo "em: $level, currents from $signoff_dir/$level/ir"
+for name in "$@"; do
+  case $name in
+    */*) run=$name ;;
+    *) run=$signoff_dir/$name ;;
+  esac
+  layout=$run/layout/final.odb
+  currents=$(ls "$run"/ir/*.current.csv 2> /dev/null)
+  echo "em: $name, currents from $run/ir"
   if [ -z "$currents" ] || [ ! -f "$layout" ]; then
-    echo "em: $level has no current files or layout from a sign-off run"
+    echo "em: $name has no current files or layout from a sign-off run"
     failed=$((failed + 1))
     continue
   fi
@@ -31,7 +36,7 @@ for level in "$@"; do
 done
 
 if [ $# -eq 0 ] || [ $failed -ne 0 ]; then
-  echo "FAIL em-check: $failed of $# levels"
+  echo "FAIL em-check: $failed of $# runs"
   exit 1
 fi
 echo "PASS em-check"

@@ -13,20 +13,35 @@ corners=${FLAT_CORNERS:-slow_1p08V_125C fast_1p32V_m40C}
 constraints=${FLAT_CONSTRAINTS:-constraints}
 top=eudialyte
 block=coder_lane
-top_results=$flow_dir/$top/results/ihp-sg13g2/$top/eco
+top_results=${FLAT_CHIP_RESULTS:-$flow_dir/$top/results/ihp-sg13g2/$top/eco}
+top_run=${FLAT_CHIP_RUN:-$signoff_dir/$top}
 block_results=$flow_dir/$block/results/ihp-sg13g2/$block/base
+block_run=$signoff_dir/$block
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 export PDK_ROOT=${PDK_ROOT:-/opt/pdk}
 cd "$root"
 mkdir -p "$out"
 
+# Check the chip's folders
+# A sign-off run named in FLAT_CHIP_RUN must exist, so that a wrong path
+# never lets the flow's files stand in unnoticed.
+if [ ! -d "$top_results" ]; then
+  echo "FAIL flat-timing: no chip results folder $top_results"
+  exit 1
+fi
+if [ -n "${FLAT_CHIP_RUN:-}" ] && [ ! -d "$top_run" ]; then
+  echo "FAIL flat-timing: no chip sign-off run $top_run"
+  exit 1
+fi
+echo "flat: chip results $top_results, sign-off run $top_run"
+
 # Pick a level's netlist and parasitics at one corner
 # The sign-off run's netlist and per-corner SPEF come first. Until that run
 # exists, the flow's final netlist and its single SPEF stand in at every
 # corner.
-# $1 level, $2 the flow's results, $3 corner
+# $1 sign-off run, $2 the flow's results, $3 corner
 pick() {
-  local run=$signoff_dir/$1
+  local run=$1
   if [ -f "$run/layout/final.v" ] && [ -f "$run/parasitics/$3.spef" ]; then
     echo "$run/layout/final.v $run/parasitics/$3.spef"
   else
@@ -35,11 +50,11 @@ pick() {
 }
 
 # Warn of a sign-off run older than its level's layout
-for level in "$top:$top_results" "$block:$block_results"; do
-  name=${level%%:*}
-  results=${level#*:}
-  if [ -f "$signoff_dir/$name/layout/final.v" ] && [ "$results/6_final.def" -nt "$signoff_dir/$name/layout/final.v" ]; then
-    echo "flat: note, $results/6_final.def is newer than the sign-off run of $name"
+for entry in "$top_run:$top_results" "$block_run:$block_results"; do
+  run=${entry%%:*}
+  results=${entry#*:}
+  if [ -f "$run/layout/final.v" ] && [ "$results/6_final.def" -nt "$run/layout/final.v" ]; then
+    echo "flat: note, $results/6_final.def is newer than the sign-off run $run"
   fi
 done
 
@@ -52,8 +67,8 @@ failed=0
 for mode in $modes; do
   for corner in $corners; do
     sessions=$((sessions + 1))
-    read -r top_netlist top_spef <<< "$(pick $top "$top_results" "$corner")"
-    read -r block_netlist block_spef <<< "$(pick $block "$block_results" "$corner")"
+    read -r top_netlist top_spef <<< "$(pick "$top_run" "$top_results" "$corner")"
+    read -r block_netlist block_spef <<< "$(pick "$block_run" "$block_results" "$corner")"
     name=${mode}_$corner
     echo "flat: $mode at $corner, chip $top_netlist $top_spef, lanes $block_netlist $block_spef"
     case "$top_spef $block_spef" in

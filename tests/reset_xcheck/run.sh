@@ -9,6 +9,13 @@ rtl=${XCHECK_RTL:-rtl}
 cd "$root"
 mkdir -p "$work"
 
+# Take the RTL from XCHECK_RTL, the patched copy for a layout change
+if ! ls "$rtl"/*.sv > /dev/null 2>&1; then
+  echo "FAIL reset-xcheck: no RTL in $rtl"
+  exit 1
+fi
+echo "xcheck: RTL from $rtl"
+
 # List the sources
 {
   echo "+define+FUNCTIONAL"

@@ -26,6 +26,11 @@ done
 echo "scan: chip netlist $top_netlist"
 echo "scan: lane netlist $lane_netlist"
 
+# Pick the chip's chain report: CHIP_CHAINS, else the one of its placement
+# A layout change that stitches new flops writes a report of its own.
+top_chains=${CHIP_CHAINS:-$top_results/scan_chains.txt}
+echo "scan: chip chain report $top_chains"
+
 # Read the chain lengths: every line must name a chain
 # $1 report, $2 expected chain count; prints the plusargs
 chain_lengths() {
@@ -42,11 +47,11 @@ chain_lengths() {
     END { if (bad || count != expected) exit 1 }
   ' "$report"
 }
-top_lengths=$(chain_lengths "$top_results/scan_chains.txt" 4) \
-  || fail "chip chain report $top_results/scan_chains.txt does not list four chains"
+top_lengths=$(chain_lengths "$top_chains" 4) \
+  || fail "chip chain report $top_chains does not list four chains"
 lane_lengths=$(chain_lengths "$lane_results/scan_chains.txt" 1) \
   || fail "lane chain report $lane_results/scan_chains.txt does not list one chain"
-awk '{ printf "scan: chip chain %s length %s, %s lockup latches\n", $2, $4, $6 }' "$top_results/scan_chains.txt"
+awk '{ printf "scan: chip chain %s length %s, %s lockup latches\n", $2, $4, $6 }' "$top_chains"
 awk '{ printf "scan: lane chain length %s, %s lockup latches\n", $4, $6 }' "$lane_results/scan_chains.txt"
 
 # See that the lane's netlist carries its own chain
@@ -66,7 +71,7 @@ chip_scan=$(count_cells 'sg13g2_sdf[a-z0-9_]*' "$top_netlist")
 chip_plain=$(count_cells 'sg13g2_df[a-z0-9_]*' "$top_netlist")
 lanes=$(count_cells 'coder_lane' "$top_netlist")
 lane_length=$(awk '{ print $4 }' "$lane_results/scan_chains.txt")
-chip_length=$(awk '{ sum += $4 } END { print sum }' "$top_results/scan_chains.txt")
+chip_length=$(awk '{ sum += $4 } END { print sum }' "$top_chains")
 echo "scan: lane netlist has $lane_scan scan flops and $lane_plain others, its chain $lane_length"
 echo "scan: chip netlist has $chip_scan scan flops, $chip_plain others and $lanes lanes, its chains $chip_length in all"
 counts_failed=0
