@@ -355,6 +355,17 @@ picture:
 	PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=$(abspath $(PICTURE_PNG)) PICTURE_PIXELS=480 \
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash scripts/layout_picture.tcl
 
+# Picture of the link stall change
+# doc/link_stall_eco.png is written by this target from the change's final
+# layout: the cells round the framer's stage and status logic, the new ones
+# highlighted.
+CHANGE_AREA ?= 700 1220 940 1430
+change-picture:
+	PICTURE_LEFS="$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_io.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef $(LANE_RESULTS)/coder_lane.lef" \
+	PICTURE_DEF=$(CHANGE_RESULTS)/6_final.def PICTURE_PNG=$(abspath doc/link_stall_eco.png) PICTURE_PIXELS=480 \
+	PICTURE_AREA="$(CHANGE_AREA)" PICTURE_HIGHLIGHT="eco_stall_* u_output_framer.stall_cycles* u_output_framer.u_status.error_flags\\[6\\]*" \
+	QT_QPA_PLATFORM=offscreen openroad -gui -no_splash scripts/change_picture.tcl
+
 # Hand-off views
 # The chip's GDS, abstract, timing views, netlist and constraints by mode,
 # the lane's views, the sign-off run's parasitics and the pad list, each read
@@ -372,7 +383,7 @@ PARASITICS := $(foreach corner,$(HANDOFF_CORNERS),$(RELEASE_SIGNOFF)/parasitics/
 HANDOFF_FILES := $(TOP).gds $(TOP).lef $(TOP).v pads.csv $(LANE).gds $(LANE).lef $(LANE).v \
   $(foreach corner,$(HANDOFF_CORNERS),$(TOP)_$(corner).lib $(TOP)_$(corner).spef $(LANE)_$(corner).lib) \
   $(foreach mode,$(HANDOFF_MODES),$(TOP)_$(mode).sdc)
-.PHONY: handoff handoff-views handoff-check pad-page picture
+.PHONY: handoff handoff-views handoff-check pad-page picture change-picture
 
 handoff: $(RELEASE_BUILD)
 	$(MAKE) --no-print-directory handoff-views
