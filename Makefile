@@ -206,19 +206,15 @@ signoff-top:
 signoff-eco:
 	signoff run signoff/$(TOP)_eco.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/$(TOP)_eco
 
-# The two chips' runs go side by side, SIDE_CORES threads each, the release
-# 1.0 run's output kept in a log and shown when both have ended.
-SIDE_CORES ?= 6
+# The chips' runs go one after the other. Side by side, with a CI run
+# beside them, they went past the machine's 47 GB, and the kernel stopped
+# one of them.
 signoff: eco-change
 	status=0; \
 	$(MAKE) --no-print-directory floorplan-check FLOORPLAN_DB=$(CHANGE_RESULTS)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory signoff-lane || status=1; \
-	mkdir -p $(SIGNOFF_OUT); \
-	$(MAKE) --no-print-directory signoff-top NUM_CORES=$(SIDE_CORES) > $(SIGNOFF_OUT)/$(TOP).log 2>&1 & \
-	top_run=$$!; \
-	$(MAKE) --no-print-directory signoff-eco NUM_CORES=$(SIDE_CORES) || status=1; \
-	wait $$top_run || status=1; \
-	cat $(SIGNOFF_OUT)/$(TOP).log; \
+	$(MAKE) --no-print-directory signoff-top || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	$(MAKE) --no-print-directory own-checks RELEASE=1.1 || status=1; \
 	exit $$status
 
