@@ -360,7 +360,7 @@ change-picture:
 	PICTURE_LEFS="$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_io.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef $(LANE_RESULTS)/coder_lane.lef" \
 	PICTURE_DEF=$(CHANGE_RESULTS)/6_final.def PICTURE_PNG=$(abspath doc/link_stall_eco.png) PICTURE_PIXELS=480 \
 	PICTURE_AREA="$(CHANGE_AREA)" PICTURE_HIGHLIGHT="eco_stall_* u_output_framer.stall_cycles* u_output_framer.u_status.error_flags\\[6\\]*" \
-	QT_QPA_PLATFORM=offscreen openroad -gui -no_splash scripts/change_picture.tcl
+	QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_splash scripts/change_picture.tcl
 
 # Hand-off views
 # The chip's GDS, abstract, timing views, netlist and constraints by mode,

@@ -8,7 +8,8 @@ read_def $::env(PICTURE_DEF)
 
 # Show the cells alone, the change's new cells highlighted
 # Highlighting needs the GUI's session, so the script runs under -gui on an
-# offscreen display and exits when the picture is written.
+# offscreen display, and exits when the picture is written or the script
+# stops.
 gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Layers/Metal1" visible true
 gui::set_display_controls "Nets/*" visible false
