@@ -27,3 +27,19 @@ eudialyte,setup_slack_ns,0.240095
 eudialyte,synth_cells,30334
 eudialyte,timed_endpoints,53235
 eudialyte,wire_length_um,2.92878e+06
+eudialyte_eco,bench_cycles,42940
+eudialyte_eco,bench_high_water_pages,107
+eudialyte_eco,bench_samples_per_kcycle,1000
+eudialyte_eco,cell_area_um2,753107
+eudialyte_eco,core_area_um2,3.38247e+06
+eudialyte_eco,die_area_um2,6.58949e+06
+eudialyte_eco,excepted_endpoints,10768
+eudialyte_eco,exceptions,16
+eudialyte_eco,hold_slack_ns,0.115693
+eudialyte_eco,max_delays_ns,28.695
+eudialyte_eco,period_ns,8.695
+eudialyte_eco,power_mw,121.595
+eudialyte_eco,setup_slack_ns,0.240095
+eudialyte_eco,synth_cells,30485
+eudialyte_eco,timed_endpoints,53388
+eudialyte_eco,wire_length_um,2.93566e+06
