@@ -8,17 +8,23 @@ drive and test it, and to rebuild and check its views. The pins and their
 protocols are in the Eudialyte-LWE interface document, and the pads one by one
 in the Pad list.
 
-Figures on this page come from the layout runs of record Route 3, which built
-release 1.0 (commit 4891388) from a clean checkout, and the read-back of the
-views built from them, and are named with that run.
+Figures on this page come from the layout runs of run record ECO 1, which
+built release 1.1 (commit 843e7fb) from a clean checkout, and the read-back
+of the views built from them, and are named with that run. Release 1.1 is
+release 1.0's routed chip with the link stall change made by ECO: bit 6 of
+status word 8 and ``stat_error`` now also report a link that stopped taking
+words, as the interface document describes. The pads, pins, outline and
+every release 1.0 cell stand where release 1.0 put them.
 
 Hand-off views
 --------------
 
 None of the views is kept in the repository. ``make handoff`` builds both
-levels from a clean checkout through the ECO round, runs the chip's sign-off
-again when its parasitics are older than the final layout, writes the views
-below into ``build/handoff/`` and reads every one of them back.
+levels from a clean checkout through the timing ECO round and the link stall
+change, runs the changed chip's sign-off again when its parasitics are older
+than the final layout, writes the views below into ``build/handoff/`` and
+reads every one of them back. With ``RELEASE=1.0`` the chip's views come from
+release 1.0's layout and sign-off run instead.
 
 .. list-table::
    :header-rows: 1
@@ -73,10 +79,11 @@ Rebuilding and checking the views
    * - command
      - what it does
    * - ``make handoff``
-     - the ECO round, the chip's sign-off if its parasitics are older than the
-       final layout, the views and their read-back
+     - the ECO round and the change, the changed chip's sign-off if its
+       parasitics are older than the final layout, the views and their
+       read-back
    * - ``make handoff-views``
-     - the views and their read-back from a finished ECO round, without
+     - the views and their read-back from a finished change, without
        touching the layout
    * - ``make handoff-check``
      - the read-back alone, on the views in ``HANDOFF``
@@ -85,7 +92,7 @@ Rebuilding and checking the views
        ``PAD_DEF``
 
 After ``make signoff``, run ``make handoff-views``, because ``make handoff``
-runs the ECO round again and with it the chip's sign-off. To build the views
+runs the ECO round and the change again and with them the chip's sign-off. To build the views
 from a layout in another folder, give make its folders, as in
 ``make handoff-views BUILD_DIR=... SIGNOFF_OUT=... HANDOFF=...``.
 
@@ -98,7 +105,7 @@ parasitics. It also reads the two abstracts on their own in a wrapper that
 joins every pin to a port, and times both. KLayout reads both GDS files and
 finds the top cell and the four lanes in the chip. Any fault stops make.
 
-On the views of record Route 3, the read-back printed the following.
+On the views of run record ECO 1, the read-back printed the following.
 
 .. list-table::
    :header-rows: 1
@@ -111,7 +118,7 @@ On the views of record Route 3, the read-back printed the following.
        Liberty views, as in the netlists, supplies IOVDD, IOVSS, VDD and VSS
        at the chip and VDD and VSS at the lane
    * - chip netlist
-     - 40,430 cells, 4 of them lanes and 72 pad cells, 54 ports
+     - 40,534 cells, 4 of them lanes and 72 pad cells, 54 ports
    * - parasitics
      - no loaded net unannotated at any corner, 78 port or unloaded nets left
        out, no name unknown to the netlist
@@ -119,7 +126,7 @@ On the views of record Route 3, the read-back printed the following.
      - +0.240 ns at slow, at ``pix_data[0]``, and +0.572 ns at typical and
        +0.480 ns at fast, each at ``link_data[1]``
    * - worst hold slack, functional mode
-     - +0.368 ns at slow, +0.219 ns at typical, +0.126 ns at fast
+     - +0.364 ns at slow, +0.207 ns at typical, +0.116 ns at fast
    * - abstracts
      - the chip 2,567 x 2,567 um with 58 pins, the lane 278.49 x 278.49 um
        with 178 pins, every pin joined in the wrapper
@@ -259,7 +266,7 @@ The link pads are ``sg13g2_IOPadOut30mA`` and the status and scan output pads
 2.1 pF at the slow corner, below the 10 pF board load, so the timing at 10 pF
 comes from the pads' delay tables, which reach that load.
 
-The read-back of record Route 3's views found these worst slacks in functional
+The read-back of run record ECO 1's views found these worst slacks in functional
 mode against the figures above, with the sign-off run's parasitics.
 
 .. list-table::
@@ -281,10 +288,10 @@ mode against the figures above, with the sign-off run's parasitics.
      - +0.480 ns
      - +2.054 ns
    * - status
-     - +3.015 ns
-     - +6.581 ns
-     - +8.136 ns
-     - +2.530 ns
+     - +3.016 ns
+     - +6.579 ns
+     - +8.137 ns
+     - +2.529 ns
    * - ``link_ready`` to its synchronizer, within one core period
      - +3.030 ns
      - not timed
@@ -363,7 +370,7 @@ Hold ``test_mode`` high and ``rst_n`` high throughout shift and capture.
    * - ``rst_n``
      - high through shift and capture
 
-.. list-table:: Chains of record Route 3
+.. list-table:: Chains of run record ECO 1
    :header-rows: 1
 
    * - chain
@@ -371,7 +378,7 @@ Hold ``test_mode`` high and ``rst_n`` high throughout shift and capture.
      - lockup latches
      - from
    * - 0
-     - 2,293
+     - 2,294
      - 8
      - ``scan_in[0]`` through lane 0, then the top
    * - 1
@@ -379,7 +386,7 @@ Hold ``test_mode`` high and ``rst_n`` high throughout shift and capture.
      - 1
      - ``scan_in[1]`` through lane 1, then the top
    * - 2
-     - 2,293
+     - 2,309
      - 1
      - ``scan_in[2]`` through lane 2, then the top
    * - 3
@@ -391,13 +398,14 @@ Chain i starts with lane i's own chain of 511 flip-flops, whose ``scan_in``
 is ``scan_in[i]`` itself, and goes on through the top's flip-flops to
 ``scan_out[i]``. A lockup latch (``sg13g2_dllrq_1``, transparent while its
 clock is low) sits wherever a chain passes from one clock tree to another, and
-adds no shift cycle. The shift simulation of the routed netlists passed on all
-four chains at 50 MHz in record Route 3.
+adds no shift cycle. Release 1.1 put the link stall count's 16 flip-flops into
+chain 2 and its flag into chain 0. The shift simulation of the routed netlists
+passed on all four chains at 50 MHz in run record ECO 1.
 
 The tester drives ``scan_in``, ``scan_en`` and the other inputs within 5 ns
 after the rising edge of ``core_clk`` and strobes the outputs from 15 ns after
 that edge up to the next rising edge. To load and unload the chains, shift
-2,293 cycles with ``scan_en`` high. Clock gates take ``scan_en`` as their test
+2,309 cycles, the longest chain, with ``scan_en`` high. Clock gates take ``scan_en`` as their test
 enable, so every register shifts. To capture, drive ``scan_en`` low after the
 last shift edge, pulse ``core_clk`` once with every clock gate following its
 functional enable, then raise ``scan_en`` and shift the response out while the
@@ -406,11 +414,12 @@ next pattern goes in.
 Power
 -----
 
-In the chip's sign-off run of record Route 3, the workload (a 1,024 x 24 frame
-of full-range noise at 80 Msps) took 121.5 mW, 58.4 mW of it in the pads. That
+In the chip's sign-off run of run record ECO 1, the workload (a 1,024 x 24
+frame of full-range noise at 80 Msps) took 121.6 mW, 58.4 mW of it in the
+pads. That
 figure counts each lane at the activity of the lane's own bench, 3.49 mW a
 lane, which is an upper bound for a lane on the workload. The static IR drop on
-the core grid was 0.879% (10.5 mV) on VDD and 0.801% (9.6 mV) on VSS, with the
+the core grid was 0.881% (10.6 mV) on VDD and 0.802% (9.6 mV) on VSS, with the
 real supply pads as the only sources, against a limit of 2.5%. Every supply
 segment stayed under its DC electromigration limit, at worst 0.433 of it on a
 TopMetal1 strap near the north-east of the ring. The coder lane's own sign-off
@@ -427,8 +436,8 @@ TopMetal1 and TopMetal2 straps cross it.
 Open items
 ----------
 
-The chip is not signed off. Its recorded sign-off run of record Route 3 gave
-SIGNOFF OPEN and its release run SIGNOFF FAIL, both on the mutant score
+The chip is not signed off. Its recorded sign-off run of run record ECO 1
+gave SIGNOFF OPEN and its release run SIGNOFF FAIL, both on the mutant score
 alone. The coder lane's runs gave SIGNOFF PASS at both. These items are open.
 
 .. list-table::
@@ -441,11 +450,11 @@ alone. The coder lane's runs gave SIGNOFF PASS at both. These items are open.
      - 25 of 30 (83.3%) against a bar of 26 (85%), and 18 of 20 in control.
        The five survivors change nothing that a pin shows.
    * - global routing before detailed routing
-     - 2 gcell edges over their adjusted capacity by 1 track each, with free
-       tracks left. Detailed routing ends clean.
+     - 2 gcell edges over their adjusted capacity by 2 tracks in all, with
+       free tracks left. Detailed routing ends clean.
    * - starting utilization
      - 50.97% against the 52% target, in the outline that the RTL freeze
        fixed, since the review changes later took cells out of the lanes
    * - cells
-     - 43,446 in all (30,334 at the top and 3,278 in each lane) against about
-       30,000 planned
+     - 43,550 in all (30,334 at the top, 104 added by the change, and 3,278
+       in each lane) against about 30,000 planned

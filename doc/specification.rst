@@ -92,7 +92,8 @@ in the queues and tables that are built from flip-flops. The dispatcher's
 group queues alone hold about 1,080 flip-flops, and each takes three cells
 because the library has no flip-flop with an enable. With three lanes the
 total would be about 41,400, nearer the plan, but three lanes do not hold the
-rate.
+rate. Release 1.1 adds 104 cells to the routed chip for the link stall count
+and flag (17 flip-flops, 81 gates, 6 buffers), as run record ECO 1 gives.
 
 N_LANES is 4, and the RTL also takes 3, 5 or 6 lanes with the table below.
 Each lane holds one subband context for each subband of the busiest lane in

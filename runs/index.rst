@@ -140,3 +140,13 @@ something.
      - 0
      - 751,085
      - Route 3
+   * - eco-1
+     - eudialyte
+     - link stall change on the route-3 chip, recorded sign-off, then release run
+     - +0.240 (func)
+     - 0
+     - +0.116
+     - as route-3 (the change routes only its own and touched nets)
+     - 0
+     - 753,107
+     - ECO 1
