@@ -621,8 +621,8 @@ Where requests meet
        clear acts on every other flag and count as usual.
    * - ``link_ready`` falls with words waiting (release 1.1)
      - ``link_stall`` is set between 65,536 + F + 2 and 65,536 + F + 5 core
-       cycles after the fall, and ``stat_error``, if it was low, rises one
-       cycle later.
+       cycles after the fall, so between 65,539 and 65,573 whatever F is, and
+       ``stat_error``, if it was low, rises one cycle later.
 
 The stall count runs at the core side of the link FIFO, behind the
 synchronizers of ``link_ready`` and of the FIFO's read pointer, so the pins
