@@ -197,6 +197,15 @@ TopMetal1 strap as release 1.0), flat timing with the lanes' routed netlists
 database passed 17 of 18 checks, with the starting utilization open and
 listed.
 
+Continuous integration
+----------------------
+
+``.ci/run`` from a clean checkout of commit b4481e4, with an empty home
+folder and 6 threads, passed 21 of 21 steps in 622 s. The changed chip's
+function sign-off (lock, design, bench, coverage and mutants) took 266 s of
+it, and the release 1.0 chip's lock, design and bench 24 s, against
+about 690 s for the 17 steps of release 1.0.
+
 Release runs and hand-off views
 -------------------------------
 
