@@ -659,10 +659,43 @@ proc reaches { net target { depth 0 } } {
   return 0
 }
 
+# Spare flip-flops
+# A spare is a flop named spare_*. It stands outside the chains, each of its
+# inputs on the net of a tie cell and its output open.
+proc is_flop { inst } {
+  return [string match {sg13g2_*df*} [[$inst getMaster] getName]]
+}
+proc is_spare { inst } {
+  return [expr { [string match {spare_*} [$inst getName]] && [is_flop $inst] }]
+}
+proc tie_net { net } {
+  if { [llength [$net getBTerms]] > 0 } {
+    return 0
+  }
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      lappend drivers "[[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  return [expr { $drivers in {sg13g2_tielo/L_LO sg13g2_tiehi/L_HI} }]
+}
+proc load_count { net driver } {
+  set loads [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if { $iterm ne $driver } {
+      incr loads
+    }
+  }
+  return $loads
+}
+
 set lane_length [expr { [info exists ::env(SCAN_BLOCK_LENGTH)] ? $::env(SCAN_BLOCK_LENGTH) : 0 }]
 set lengths {}
 set chain_faults {}
 set on_chains 0
+set chained [dict create]
+set spares_on_chains {}
 for { set chain 0 } { $chain < 4 } { incr chain } {
   set start [core_side "scan_in\[$chain\]"]
   set end [core_side "scan_out\[$chain\]"]
@@ -680,8 +713,13 @@ for { set chain 0 } { $chain < 4 } { incr chain } {
       dict set visited [$inst getName] 1
       if { $pin eq "SCD" } {
         incr length
-        incr on_chains
         set last [$inst getName]
+        if { [is_spare $inst] } {
+          lappend spares_on_chains "$last on chain $chain"
+        } else {
+          incr on_chains
+          dict set chained $last 1
+        }
         set next [[$inst findITerm Q] getNet]
       } elseif { $pin eq "scan_in" } {
         incr length $lane_length
@@ -705,10 +743,17 @@ for { set chain 0 } { $chain < 4 } { incr chain } {
 }
 set scan_flops 0
 set plain_flops 0
+set spares {}
+set unchained {}
 foreach cell $cells {
   set master [[$cell getMaster] getName]
-  if { [string match sg13g2_sdf* $master] } {
+  if { [is_spare $cell] } {
+    lappend spares $cell
+  } elseif { [string match sg13g2_sdf* $master] } {
     incr scan_flops
+    if { ![dict exists $chained [$cell getName]] } {
+      lappend unchained [$cell getName]
+    }
   } elseif { [string match sg13g2_df* $master] } {
     incr plain_flops
   }
@@ -717,7 +762,11 @@ if { $plain_flops > 0 } {
   lappend chain_faults "$plain_flops flops without scan"
 }
 if { $on_chains != $scan_flops } {
-  lappend chain_faults "$on_chains of $scan_flops scan flops on the chains"
+  set fault "$on_chains of $scan_flops scan flops on the chains"
+  if { [llength $unchained] } {
+    append fault " (off them: [join [lrange $unchained 0 4] {, }])"
+  }
+  lappend chain_faults $fault
 }
 set shortest [tcl::mathfunc::min {*}$lengths]
 set longest [tcl::mathfunc::max {*}$lengths]
@@ -725,6 +774,37 @@ set spread [expr { $longest > 0 ? 100.0 * ($longest - $shortest) / $longest : 10
 report "scan chains" [expr { [llength $chain_faults] == 0 && $spread <= 5.0 }] \
   [format "lengths %s (%.1f%% apart, at most 5%%)%s" [join $lengths {, }] $spread \
     [expr { [llength $chain_faults] ? ": [join $chain_faults {, }]" : "" }]]
+
+# Check the spares' pins
+proc plural { count noun } {
+  return [expr { $count == 1 ? "1 $noun" : "$count ${noun}s" }]
+}
+set spare_faults $spares_on_chains
+foreach spare $spares {
+  foreach iterm [$spare getITerms] {
+    if { [$iterm getSigType] in {POWER GROUND} } {
+      continue
+    }
+    set pin "[$spare getName]/[[$iterm getMTerm] getName]"
+    set net [$iterm getNet]
+    if { [$iterm isInputSignal] && $net eq "NULL" } {
+      lappend spare_faults "$pin unconnected"
+    } elseif { [$iterm isInputSignal] && ![tie_net $net] } {
+      lappend spare_faults "$pin on [$net getName], driven by no tie cell"
+    } elseif { [$iterm isOutputSignal] && $net ne "NULL" && [load_count $net $iterm] > 0 } {
+      lappend spare_faults "$pin drives [plural [load_count $net $iterm] load] on [$net getName]"
+    }
+  }
+}
+set spare_count [plural [llength $spares] "spare flop"]
+if { [llength $spare_faults] } {
+  set spare_detail "$spare_count, [plural [llength $spare_faults] fault]: [join [lrange $spare_faults 0 5] {, }]"
+} elseif { [llength $spares] } {
+  set spare_detail "$spare_count, off the chains with every input on a tie cell and every output open"
+} else {
+  set spare_detail $spare_count
+}
+report "spare flops" [expr { [llength $spare_faults] == 0 }] $spare_detail
 
 # A row that names no check fails too
 foreach key [dict keys $::listed] {

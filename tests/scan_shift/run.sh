@@ -61,26 +61,36 @@ fi
 
 # Count the flops against the chains
 # Every flop of either netlist must sit on a chain, and each lane copy adds
-# the lane's chain to a chip chain.
+# the lane's chain to a chip chain. Spare flops, named spare_*, are counted
+# apart. Each must stand outside the chains with its inputs on tie cells and
+# its outputs open.
 count_cells() {
   grep -cE "^ *$1 " "$2"
 }
-lane_scan=$(count_cells 'sg13g2_sdf[a-z0-9_]*' "$lane_netlist")
-lane_plain=$(count_cells 'sg13g2_df[a-z0-9_]*' "$lane_netlist")
-chip_scan=$(count_cells 'sg13g2_sdf[a-z0-9_]*' "$top_netlist")
-chip_plain=$(count_cells 'sg13g2_df[a-z0-9_]*' "$top_netlist")
+lane_flops=$(awk -f tests/scan_shift/flops.awk "$lane_netlist") || fail "flops of $lane_netlist unread"
+chip_flops=$(awk -f tests/scan_shift/flops.awk "$top_netlist") || fail "flops of $top_netlist unread"
+read -r lane_spare lane_scan lane_plain < <(echo "$lane_flops" | awk '$1 == "flops" { print $2, $3, $4 }')
+read -r chip_spare chip_scan chip_plain < <(echo "$chip_flops" | awk '$1 == "flops" { print $2, $3, $4 }')
 lanes=$(count_cells 'coder_lane' "$top_netlist")
 lane_length=$(awk '{ print $4 }' "$lane_results/scan_chains.txt")
 chip_length=$(awk '{ sum += $4 } END { print sum }' "$top_chains")
-echo "scan: lane netlist has $lane_scan scan flops and $lane_plain others, its chain $lane_length"
-echo "scan: chip netlist has $chip_scan scan flops, $chip_plain others and $lanes lanes, its chains $chip_length in all"
+echo "scan: lane netlist has $lane_scan scan flops, $lane_plain others and $lane_spare spare flops, its chain $lane_length"
+echo "scan: chip netlist has $chip_scan scan flops, $chip_plain others, $chip_spare spare flops and $lanes lanes, its chains $chip_length in all"
 counts_failed=0
 if [ "$lane_plain" -ne 0 ] || [ "$chip_plain" -ne 0 ]; then
   echo "scan: flops without scan in a netlist"
   counts_failed=1
 fi
+spare_faults=$(printf '%s\n%s\n' "$lane_flops" "$chip_flops" | sed -n 's/^fault /scan: spare flop /p')
+if [ -n "$spare_faults" ]; then
+  echo "$spare_faults"
+  counts_failed=1
+elif [ $((lane_spare + chip_spare)) -gt 0 ]; then
+  echo "scan: $((lane_spare + chip_spare)) spare flops, off the chains with each input on a tie cell and each output open"
+fi
 if [ "$lane_scan" -ne "$lane_length" ] || [ "$chip_length" -ne $((chip_scan + lanes * lane_length)) ]; then
-  echo "scan: the chain lengths do not add up to the scan flops"
+  echo "scan: the chain lengths do not add up to the scan flops: lane $lane_length against $lane_scan," \
+    "chip $chip_length against $((chip_scan + lanes * lane_length)) ($chip_scan and $lanes lanes of $lane_length)"
   counts_failed=1
 fi
 
