@@ -396,14 +396,22 @@ included.
    * - 11
      - dropped precinct count, saturating
    * - 12
-     - cause: bit 0 frame end, bit 1 request
+     - cause in bits [1:0], bit 0 frame end and bit 1 request
+   * -
+     - release in bits [15:8], major in [15:12] and minor in [11:8] (release 1.2)
    * - 13, 14
      - CRC-32
 
 The chip reads each value of a status packet as it builds that word, so a value
 can change between one word and the next. The two halves of the lost sample
 count are read in one cycle and always agree. The cause bits are fixed when the
-packet starts.
+packet starts. Bits [7:2] of word 12 are zero.
+
+Release 1.2 adds the release field, so that you can tell which release of the
+chip sends the packets. A chip of release 1.2 sends major release 1 and minor
+release 2, so word 12 reads 0x12 in its high byte in every status packet.
+Releases 1.0 and 1.1 send zero there, and a zero field therefore means release
+1.0 or 1.1. Take the cause from bits [1:0] alone.
 
 .. list-table:: Marker packet (precincts dropped for want of a slot)
    :header-rows: 1

@@ -604,6 +604,29 @@ the fall, and ``stat_error`` follows at the next edge. The latest case keeps
 about 6 ns to the sixth edge, which covers the input delay of ``link_ready`` at
 its pad and the difference in clock insertion delay between the two domains.
 
+Release field
+~~~~~~~~~~~~~
+
+Release 1.2 adds a release field to word 12 of the status packet, so that an
+archive host can tell the chip's release. What it gives at the pins is in the
+interface document under "Packets". ``output_framer`` holds the major and minor
+release as the constants ``RELEASE_MAJOR`` (1) and ``RELEASE_MINOR`` (2). The
+header word select gives status word 12 an arm of its own,
+``{RELEASE_MAJOR, RELEASE_MINOR, 6'd0, sent_cause}``, and word 0 and words 13
+to 15 keep the default arm ``{14'd0, sent_cause}``.
+
+The word stage loads the header word only when it advances, and only in the
+states whose code has bit 0 or bit 2 set (HEADER, CRC_LOW, CRC_HIGH and the
+unused codes 5 to 7). In the CRC cycles of a status packet the word index is
+already 13, so the stage loads the default arm there, and the link sends the
+CRC in place of the staged word. The field thus reaches bits [15:8] of the
+stage exactly when the stage advances in one of those states with the kind
+STATUS and word index 12. The layout decodes this condition from spare cells,
+with each bit of the field driven by its own tie cell, so that a later release
+changes a bit by moving one connection in metal. A field in the default arm
+would also load in the CRC cycles and differ from the layout there, which is
+why word 12 has an arm of its own.
+
 Reader, crossbar and stations
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

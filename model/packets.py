@@ -10,6 +10,9 @@ STATUS_WORDS = 15
 MARKER_WORDS = 6
 CONFIG_KEY = 0x1E5
 
+# Release field of status word 12, major in bits 15:12 and minor in 11:8
+RELEASE_FIELDS = {"1.0": 0x00, "1.1": 0x00, "1.2": 0x12}
+
 
 class PacketError(ValueError):
     pass
@@ -51,11 +54,18 @@ def precinct_packet(frame_number, index, width, height, segments,
 
 
 def status_packet(frame_number, width, height, alarm, clear, fill, high_water,
-                  flags, lost, dropped, cause):
+                  flags, lost, dropped, cause, release="1.1"):
+    """Status packet of a chip of the given release, "1.0", "1.1" or "1.2".
+
+    Release 1.2 puts its release field into the high byte of word 12. The
+    earlier releases leave that byte zero.
+    """
+    if release not in RELEASE_FIELDS:
+        raise PacketError(f"no release {release}")
     lost = min(lost, 0xFFFFFFFF)
     words = [SYNC_STATUS, frame_number & 0xFFFF, width, height, alarm, clear,
              fill, high_water, flags, lost & 0xFFFF, lost >> 16,
-             min(dropped, 0xFFFF), cause]
+             min(dropped, 0xFFFF), RELEASE_FIELDS[release] << 8 | cause]
     return seal(words)
 
 
@@ -139,6 +149,8 @@ def parse_stream(words):
                 "words": packet,
             })
         elif sync == SYNC_STATUS:
+            if packet[12] & 0x00FC:
+                raise PacketError("status word 12 has stray bits")
             packets.append({
                 "kind": "status",
                 "frame": packet[1],
@@ -151,7 +163,8 @@ def parse_stream(words):
                 "flags": packet[8],
                 "lost": packet[9] | packet[10] << 16,
                 "dropped": packet[11],
-                "cause": packet[12],
+                "cause": packet[12] & 0x3,
+                "release": packet[12] >> 8,
                 "words": packet,
             })
         else:

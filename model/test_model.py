@@ -277,6 +277,35 @@ class PacketTest(unittest.TestCase):
         self.assertEqual((marker["index"], marker["count"]), (11, 4))
         self.assertEqual(len(marker["words"]), 6)
 
+    def test_status_release_field(self):
+        fields = (3, 64, 40, 8, 16, 12, 107, 0x14, 0x12345, 2)
+
+        # Check word 12 of each release for every cause
+        for cause in range(4):
+            earlier = status_packet(*fields, cause)
+            self.assertEqual(earlier[12], cause)
+            self.assertEqual(status_packet(*fields, cause, release="1.0"), earlier)
+            self.assertEqual(status_packet(*fields, cause, release="1.1"), earlier)
+            current = status_packet(*fields, cause, release="1.2")
+            self.assertEqual(current[12], 0x1200 | cause)
+            self.assertEqual(current[:12], earlier[:12])
+            self.assertNotEqual(current[13:], earlier[13:])
+
+        # Parse the field back and keep the cause apart from it
+        status, = parse_stream(status_packet(*fields, 2, release="1.2"))
+        self.assertEqual((status["release"], status["cause"]), (0x12, 2))
+        status, = parse_stream(status_packet(*fields, 1))
+        self.assertEqual((status["release"], status["cause"]), (0, 1))
+
+        # Reject an unknown release and stray bits below the field
+        with self.assertRaises(PacketError):
+            status_packet(*fields, 1, release="1.3")
+        words = status_packet(*fields, 1, release="1.2")[:13]
+        words[12] |= 0x0004
+        crc = crc32_words(words)
+        with self.assertRaises(PacketError):
+            parse_stream(words + [crc & 0xFFFF, crc >> 16])
+
     def test_corrupted_packet_rejected(self):
         good = precinct_packet(1, 0, 64, 4, [[0x12345678]] * 7)
         parse_stream(good)
