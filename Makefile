@@ -11,7 +11,7 @@ SCRIPTS := flow/scripts
 LANE_VIEWS := $(LANE_RESULTS)/$(LANE).lef $(foreach corner,slow typ fast,$(LANE_RESULTS)/$(LANE)_$(corner).lib)
 
 .PHONY: lane-synth lane-place lane-route lane-gds lane-views top-synth top-place top-route top-gds eco
-.PHONY: signoff-lane signoff-top signoff-eco signoff floorplan-check
+.PHONY: signoff-lane signoff-top signoff-eco signoff-spares signoff-metal signoff floorplan-check scan-checks
 .DEFAULT_GOAL := top-place
 
 # Each flow step takes NUM_CORES threads of its own, and the levels build in
@@ -187,6 +187,68 @@ eco-change: eco eco-synth
 	$(call run_flow,$(TOP)) FLOW_VARIANT=$(CHANGE) do-6_report do-gds
 	$(MAKE) --no-print-directory $(CHANGE_RESULTS)/$(TOP).gds
 
+# Release 1.2
+# The release field of the status packet comes in two stages. Stage A adds
+# spare clusters to the routed release 1.1 chip in every layer. Stage B
+# wires the field from spares in metal alone. The RTL and bench change stands
+# as a second patch, applied to a copy of the release 1.1 sources.
+FIELD := release_field
+FIELD_SOURCES := build/eco/src_1.2
+FIELD_RESULTS := $(BUILD_DIR)/$(TOP)/results/ihp-sg13g2/$(TOP)/$(FIELD)
+FIELD_NETLIST := $(BUILD_DIR)/$(TOP)/synth_$(FIELD)/$(TOP).v
+SPARES_RESULTS := $(BUILD_DIR)/$(TOP)/results/ihp-sg13g2/$(TOP)/spares
+.PHONY: field-sources field-synth spares spares-plan field-change
+
+field-sources: eco-sources
+	rm -rf build/eco/staging
+	mkdir -p build/eco/staging $(FIELD_SOURCES)
+	cp -r $(CHANGE_SOURCES)/. build/eco/staging/
+	patch -s -d build/eco/staging -p1 < eco/$(FIELD).patch
+	rsync -rc --delete build/eco/staging/ $(FIELD_SOURCES)/
+	rm -rf build/eco/staging
+
+# Synthesis of the release 1.2 RTL, the reference of stage B's layout
+field-synth: field-sources lane-gds
+	$(call run_flow,$(TOP)) FLOW_VARIANT=$(FIELD) SYNTH_NETLIST_FILES=$(abspath $(FIELD_NETLIST)) \
+	  VERILOG_FILES="$(abspath $(FIELD_SOURCES))/rtl/lane_table.sv $$(ls $(abspath $(FIELD_SOURCES))/rtl/*.sv | grep -v /lane_table.sv | tr "\n" " ")" \
+	  synthesis
+
+# Stage A: the spare base
+# A grid pitch of 280 um gives 31 clusters on the standard-cell area, 555
+# spare cells or 2.0% of the top's 28,451 logic cells. spares-plan prints
+# the plan and changes nothing.
+SPARE_PITCH := 280
+run_spares = $(call run_flow,$(TOP)) FLOW_VARIANT=spares run RUN_SCRIPT=$(abspath $(SCRIPTS)/eco_spares.tcl) \
+	SPARE_PITCH=$(SPARE_PITCH) SPARES_DB=$(CHANGE_RESULTS)/6_final.odb SPARES_SDC=$(CHANGE_RESULTS)/6_final.sdc \
+	SPARES_CHAINS=$(CHANGE_RESULTS)/scan_chains.txt SPARES_LANE_CHAINS=$(LANE_RESULTS)/scan_chains.txt
+
+spares-plan:
+	$(run_spares) RUN_LOG_NAME_STEM=6_0_spares_plan SPARES_PLAN_ONLY=1
+
+spares: eco-change
+	rm -f $(SPARES_RESULTS)/6_1_fill.odb $(SPARES_RESULTS)/scan_chains.txt
+	$(run_spares) RUN_LOG_NAME_STEM=6_0_spares
+	test -f $(SPARES_RESULTS)/6_1_fill.odb
+	test -f $(SPARES_RESULTS)/scan_chains.txt
+	cp $(SPARES_RESULTS)/6_1_fill.sdc $(SPARES_RESULTS)/6_final.sdc
+	cp $(CHANGE_RESULTS)/1_2_yosys.v $(CHANGE_RESULTS)/1_2_yosys.sdc $(SPARES_RESULTS)/
+	$(call run_flow,$(TOP)) FLOW_VARIANT=spares do-6_report do-gds
+	$(MAKE) --no-print-directory $(SPARES_RESULTS)/$(TOP).gds
+
+# Stage B: the release field in metal alone
+run_field = $(call run_flow,$(TOP)) FLOW_VARIANT=$(FIELD) run RUN_SCRIPT=$(abspath $(SCRIPTS)/eco_release_field.tcl) \
+	FIELD_DB=$(SPARES_RESULTS)/6_final.odb FIELD_SDC=$(SPARES_RESULTS)/6_final.sdc \
+	FIELD_CHAINS=$(SPARES_RESULTS)/scan_chains.txt FIELD_LANE_CHAINS=$(LANE_RESULTS)/scan_chains.txt
+
+field-change: spares field-synth
+	rm -f $(FIELD_RESULTS)/6_1_fill.odb $(FIELD_RESULTS)/scan_chains.txt
+	$(run_field) RUN_LOG_NAME_STEM=6_0_field
+	test -f $(FIELD_RESULTS)/6_1_fill.odb
+	test -f $(FIELD_RESULTS)/scan_chains.txt
+	cp $(FIELD_RESULTS)/6_1_fill.sdc $(FIELD_RESULTS)/6_final.sdc
+	$(call run_flow,$(TOP)) FLOW_VARIANT=$(FIELD) do-6_report do-gds
+	$(MAKE) --no-print-directory $(FIELD_RESULTS)/$(TOP).gds
+
 # Sign-off
 # Each level's run keeps its reports under build/signoff. The full run
 # rebuilds both levels to the ECO's GDS and the change on it, checks the
@@ -206,24 +268,49 @@ signoff-top:
 signoff-eco:
 	signoff run signoff/$(TOP)_eco.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/$(TOP)_eco
 
+signoff-spares:
+	signoff run signoff/$(TOP)_spares.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/$(TOP)_spares
+
+signoff-metal:
+	signoff run signoff/$(TOP)_metal.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/$(TOP)_metal
+
 # The chips' runs go one after the other. Side by side, with a CI run
 # beside them, they went past the machine's 47 GB, and the kernel stopped
-# one of them.
-signoff: eco-change
+# one of them. The scan checks also run on the spare base, whose spare
+# flip-flops stand outside the chains.
+signoff: field-change
 	status=0; \
-	$(MAKE) --no-print-directory floorplan-check FLOORPLAN_DB=$(CHANGE_RESULTS)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory floorplan-check FLOORPLAN_DB=$(FIELD_RESULTS)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory signoff-lane || status=1; \
 	$(MAKE) --no-print-directory signoff-top || status=1; \
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
-	$(MAKE) --no-print-directory own-checks RELEASE=1.1 || status=1; \
+	$(MAKE) --no-print-directory signoff-spares || status=1; \
+	$(MAKE) --no-print-directory signoff-metal || status=1; \
+	$(MAKE) --no-print-directory own-checks RELEASE=1.2 || status=1; \
+	$(MAKE) --no-print-directory scan-checks RELEASE=spares || status=1; \
 	exit $$status
 
 # Chip of the own checks, the views and the pages
-# RELEASE=1.1, the default, takes the changed chip: its layout and chain
-# report, its sign-off run and the patched RTL. RELEASE=1.0 takes the timing
-# rounds' layout, the chip's sign-off run and the frozen RTL.
-RELEASE ?= 1.1
-ifeq ($(RELEASE),1.0)
+# RELEASE=1.2, the default, takes the chip after the metal-only change: its
+# layout and chain report, its sign-off run and the release 1.2 RTL.
+# RELEASE=spares takes the spare base, RELEASE=1.1 the link stall change and
+# RELEASE=1.0 the timing rounds' layout, each with its run and RTL.
+RELEASE ?= 1.2
+ifeq ($(RELEASE),1.2)
+RELEASE_BUILD := field-change
+RELEASE_RESULTS := $(FIELD_RESULTS)
+RELEASE_CHAINS := $(FIELD_RESULTS)/scan_chains.txt
+RELEASE_RTL := $(FIELD_SOURCES)/rtl
+RELEASE_RUN := $(TOP)_metal
+RELEASE_SIGNOFF_TARGET := signoff-metal
+else ifeq ($(RELEASE),spares)
+RELEASE_BUILD := spares
+RELEASE_RESULTS := $(SPARES_RESULTS)
+RELEASE_CHAINS := $(SPARES_RESULTS)/scan_chains.txt
+RELEASE_RTL := $(CHANGE_SOURCES)/rtl
+RELEASE_RUN := $(TOP)_spares
+RELEASE_SIGNOFF_TARGET := signoff-spares
+else ifeq ($(RELEASE),1.0)
 RELEASE_BUILD := eco
 RELEASE_RESULTS := $(ECO_RESULTS)
 RELEASE_CHAINS := $(TOP_RESULTS)/scan_chains.txt
@@ -238,7 +325,7 @@ RELEASE_RTL := $(CHANGE_SOURCES)/rtl
 RELEASE_RUN := $(TOP)_eco
 RELEASE_SIGNOFF_TARGET := signoff-eco
 else
-$(error RELEASE is 1.0 or 1.1, not $(RELEASE))
+$(error RELEASE is 1.0, 1.1, spares or 1.2, not $(RELEASE))
 endif
 RELEASE_SIGNOFF := $(abspath $(SIGNOFF_OUT)/$(RELEASE_RUN))
 
@@ -254,6 +341,14 @@ own-checks:
 	$(MAKE) --no-print-directory em-check CHIP_SIGNOFF=$(RELEASE_SIGNOFF) || status=1; \
 	$(MAKE) --no-print-directory flat-timing CHIP_SIGNOFF=$(RELEASE_SIGNOFF) CHIP_RESULTS=$(RELEASE_RESULTS) || status=1; \
 	$(MAKE) --no-print-directory floorplan-record || status=1; \
+	exit $$status
+
+# Floorplan, scan and shift checks of the release's layout
+scan-checks:
+	status=0; \
+	$(MAKE) --no-print-directory floorplan-check FLOORPLAN_DB=$(RELEASE_RESULTS)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory scan-shift CHIP_NETLIST=$(RELEASE_RESULTS)/6_final.v LANE_NETLIST=$(LANE_RESULTS)/6_final.v \
+	  CHIP_CHAINS=$(RELEASE_CHAINS) || status=1; \
 	exit $$status
 
 # Floorplan and scan targets
