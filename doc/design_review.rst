@@ -5,7 +5,8 @@ Each finding below comes from a reading of the plan against the requirements
 and was shown with a concrete case, and the specification was corrected as
 stated. A second reading of the plan added cases S1 to S6, and a reading of
 the specification against the frozen RTL added S7 and S8, and the review of
-the release 1.1 change added E1 to E5. The last column names the bench run,
+the release 1.1 change added E1 to E5, and the review of release 1.2 added
+E6 to E10. The last column names the bench run,
 model test or flow check that covers the
 case; the bench runs are listed in the testbench guide, the model tests in the
 model's guide.
@@ -226,3 +227,61 @@ model's guide.
        lock, design and bench checks and runs mutants and coverage on the
        patched RTL.
      - the CI run's step times
+   * - E6
+     - A ``[frozen]`` table whose ``layers`` list named the routing layers
+       of a metal-only change would fail on every wire that the change
+       draws, and one that named none would let the grid's layers change
+       unseen
+     - serious
+     - The metal-only configuration names only TopMetal1, TopMetal2 and
+       their vias, which the change never draws, and keeps the base layers,
+       ports, pins, pin order and outline. Metal1 to Metal5 carry the
+       change and are judged by ``nets_rerouted``.
+     - ``[frozen]`` in the sign-off run of ``eudialyte_metal``
+   * - E7
+     - Word 12 of the status packet shared the header select's default arm
+       with word 0 and words 13 to 15, so an RTL field in that arm would
+       load in a status packet's CRC cycles at word index 13, where a
+       layout term decoded on word 12 does not
+     - serious
+     - Word 12 has an arm of its own in the RTL, and the layout decodes the
+       same condition: an advance in a state with bit 0 or 2 set, kind
+       STATUS and word index 12.
+     - the framer's unit bench (word 12 against the model, and the staged
+       word in every status CRC cycle); equivalence and RTL checks of
+       ``eudialyte_metal``. The top bench cannot see this case, since the
+       link sends the CRC in place of the staged word.
+   * - E8
+     - The floorplan and scan check and the scan shift test failed every
+       scan flop off the chains, so a spare flip-flop, which must stay off
+       them, would fail both, and leaving spares out by name alone would
+       pass a spare wired into logic
+     - serious
+     - Both checks count flops named ``spare_*`` apart, report their number
+       and require each input on a tie cell's net and the output open.
+       Every other flop off the chains still fails.
+     - both checks on the spare base and on release 1.2, and on scratch
+       layouts with a spare's clock or scan enable on a live net, a
+       non-spare flop off the chains and a spare on a chain, each of which
+       fails
+   * - E9
+     - An ``[[allow]]`` entry written ahead for the spares would match
+       nothing if the spares raise no finding, and the sign-off command
+       fails such an entry
+     - minor
+     - Neither new configuration adds an ``[[allow]]`` entry for spares.
+       One would be added only for a finding that a run shows.
+     - the structure check in the sign-off runs of ``eudialyte_spares`` and
+       ``eudialyte_metal``
+   * - E10
+     - Without a configuration of its own, the spare base would reach
+       sign-off only through the metal-only change, whose ``[frozen]``
+       table starts from the spare base and so never compares it with
+       release 1.1
+     - serious
+     - ``eudialyte_spares`` starts ``[frozen]`` from the release 1.1 final
+       layout and keeps placement, ports, pins, pin order and outline,
+       with goals that cap the cells added at the planned 555 and hold
+       cells moved, removed and resized at zero.
+     - ``[frozen]`` and the goals in the sign-off run of
+       ``eudialyte_spares``
