@@ -441,8 +441,9 @@ ci:
 # doc/eudialyte.png is written by this target from the release's final layout.
 PICTURE_DEF ?= $(RELEASE_RESULTS)/6_final.def
 PICTURE_PNG ?= doc/eudialyte.png
+PICTURE_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_io.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef $(LANE_RESULTS)/coder_lane.lef
 picture:
-	PICTURE_LEFS="$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_io.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef $(LANE_RESULTS)/coder_lane.lef" \
+	PICTURE_LEFS="$(PICTURE_LEFS)" \
 	PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=$(abspath $(PICTURE_PNG)) PICTURE_PIXELS=480 \
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash scripts/layout_picture.tcl
 
@@ -452,10 +453,24 @@ picture:
 # highlighted.
 CHANGE_AREA ?= 700 1220 940 1430
 change-picture:
-	PICTURE_LEFS="$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_io.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef $(LANE_RESULTS)/coder_lane.lef" \
+	PICTURE_LEFS="$(PICTURE_LEFS)" \
 	PICTURE_DEF=$(CHANGE_RESULTS)/6_final.def PICTURE_PNG=$(abspath doc/link_stall_eco.png) PICTURE_PIXELS=480 \
 	PICTURE_AREA="$(CHANGE_AREA)" PICTURE_HIGHLIGHT="eco_stall_* u_output_framer.stall_cycles* u_output_framer.u_status.error_flags\\[6\\]*" \
 	QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_splash scripts/change_picture.tcl
+
+# Pictures of release 1.2
+# doc/spare_base.png shows the spare clusters over the core of the spare
+# base, and doc/release_field.png the cells round the framer's word stage
+# after the metal-only change, with the word stage's cluster highlighted.
+SPARES_AREA ?= 362 362 2204 2204
+FIELD_AREA ?= 780 1300 980 1470
+release-pictures:
+	PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(SPARES_RESULTS)/6_final.def PICTURE_PNG=$(abspath doc/spare_base.png) \
+	  PICTURE_PIXELS=480 PICTURE_AREA="$(SPARES_AREA)" PICTURE_HIGHLIGHT="spare_*" \
+	  QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_splash scripts/change_picture.tcl
+	PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(FIELD_RESULTS)/6_final.def PICTURE_PNG=$(abspath doc/release_field.png) \
+	  PICTURE_PIXELS=480 PICTURE_AREA="$(FIELD_AREA)" PICTURE_HIGHLIGHT="spare_17_*" \
+	  QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_splash scripts/change_picture.tcl
 
 # Hand-off views
 # The chip's GDS, abstract, timing views, netlist and constraints by mode,
@@ -474,7 +489,7 @@ PARASITICS := $(foreach corner,$(HANDOFF_CORNERS),$(RELEASE_SIGNOFF)/parasitics/
 HANDOFF_FILES := $(TOP).gds $(TOP).lef $(TOP).v pads.csv $(LANE).gds $(LANE).lef $(LANE).v \
   $(foreach corner,$(HANDOFF_CORNERS),$(TOP)_$(corner).lib $(TOP)_$(corner).spef $(LANE)_$(corner).lib) \
   $(foreach mode,$(HANDOFF_MODES),$(TOP)_$(mode).sdc)
-.PHONY: handoff handoff-views handoff-check pad-page picture change-picture
+.PHONY: handoff handoff-views handoff-check pad-page picture change-picture release-pictures
 
 handoff: $(RELEASE_BUILD)
 	$(MAKE) --no-print-directory handoff-views

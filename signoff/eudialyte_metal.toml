@@ -20,10 +20,11 @@ keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "the release field is a change in metal alone on the spare base, which keeps its cells, grid, ports and pins"
 
-# No cell is added, removed, resized or moved. The plan touches 48 nets: 8
-# decoding, 8 tie and 8 mux outputs, the 8 stage bits' former D nets, the 9
-# register and advance nets that the decoding reads, and 7 tie nets of the
-# spares taken. The cap leaves room for neighbours that the router moves.
+# No cell is added, removed, resized or moved. The plan touches 45 nets: 15
+# new ones (7 of the decode, 8 mux outputs), the 8 ties' own nets, the 8
+# stage bits' former D nets, the 8 nets that the decode reads and the 6 tie
+# nets that the spares taken leave. The cap leaves room for neighbours that
+# the router moves.
 [[goal]]
 figure = "cells_added"
 max = 0

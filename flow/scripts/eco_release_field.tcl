@@ -123,7 +123,7 @@ puts "ECO: advance taken from [$advance_tap getName], [llength [loads_of $advanc
 
 # Pick the nearest free spares
 # A spare is free while each input is on its cluster's tie net and its
-# output is open.
+# output drives nothing.
 proc is_free { cell } {
   foreach iterm [$cell getITerms] {
     if { [$iterm getSigType] in {POWER GROUND} } {
@@ -131,7 +131,7 @@ proc is_free { cell } {
     }
     set net [$iterm getNet]
     if { [$iterm isOutputSignal] } {
-      if { $net ne "NULL" } {
+      if { $net ne "NULL" && [llength [loads_of $net]] > 0 } {
         return 0
       }
     } elseif { $net eq "NULL" || ![string match {spare_*_low*} [$net getName]] } {
@@ -203,55 +203,63 @@ proc use_spare { master connections } {
 
 global_route -start_incremental
 
+# Take a register's net with room for one more load
+proc tap { net } {
+  if { [llength [loads_of $net]] >= 8 } {
+    fail "[$net getName] has no room for another load"
+  }
+  return $net
+}
+
 # Decode status word 12 in the header states on an advance
-# select = advance & (state[0] | state[2]) & kind == 1 & word_index == 12
-set header_state [new_net release_header_state]
+# select = advance & (state[0] | state[2]) & kind == 1 & word_index == 12.
+# The link stall change already decodes state[0] | state[2], and word
+# index bit 3 is read from its inverter, since the register's output is at
+# the fanout limit.
+set header_state [pin_net eco_stall_state_in_header X]
+if { [pin_net eco_stall_state_in_header A] ne $state0 || [pin_net eco_stall_state_in_header B] ne $state2 } {
+  fail "eco_stall_state_in_header does not read state\[0\] and state\[2\]"
+}
+set not_index3 ""
+foreach iterm [loads_of $index(3)] {
+  if { [string match {sg13g2_inv_*} [master_of $iterm]] } {
+    set not_index3 [[[$iterm getInst] findITerm Y] getNet]
+  }
+}
+if { $not_index3 eq "" } {
+  fail "no inverter of word index bit 3"
+}
 set low_ones [new_net release_low_ones]
+set some_ones [new_net release_some_ones]
 set other_ones [new_net release_other_ones]
-set high_index [new_net release_high_index]
-set status_advance [new_net release_status_advance]
-set not_word [new_net release_not_word]
+set index_kind [new_net release_index_kind]
+set not_advance [new_net release_not_advance]
 set word [new_net release_word]
 set select [new_net release_select]
-use_spare sg13g2_or2_1 [list A $kind1 B $index(1) X $low_ones]
-use_spare sg13g2_or2_1 [list A $low_ones B $index(0) X $other_ones]
-use_spare sg13g2_or2_1 [list A $state0 B $state2 X $header_state]
-use_spare sg13g2_and2_1 [list A $index(3) B $index(2) X $high_index]
-use_spare sg13g2_and2_1 [list A $kind0 B $advance_tap X $status_advance]
-use_spare sg13g2_nand2_1 [list A $high_index B $status_advance Y $not_word]
-use_spare sg13g2_nor2_1 [list A $not_word B $other_ones Y $word]
-use_spare sg13g2_and2_1 [list A $word B $header_state X $select]
+use_spare sg13g2_or2_1 [list A [tap $kind1] B [tap $index(1)] X $low_ones]
+use_spare sg13g2_or2_1 [list A $low_ones B [tap $index(0)] X $some_ones]
+use_spare sg13g2_or2_1 [list A $some_ones B [tap $not_index3] X $other_ones]
+use_spare sg13g2_and2_1 [list A [tap $index(2)] B [tap $kind0] X $index_kind]
+use_spare sg13g2_nand2_1 [list A $index_kind B [tap $advance_tap] Y $not_advance]
+use_spare sg13g2_nor2_1 [list A $other_ones B $not_advance Y $word]
+use_spare sg13g2_and2_1 [list A $word B [tap $header_state] X $select]
 
 # Select the field into each stage bit
-# Each bit has a tie cell of its own, high for a one and low for a zero, so
-# that a later release changes a bit by moving the mux input to another tie.
+# Each bit reads a tie cell of its own, high for a one and low for a zero,
+# on the tie's own net, so that a later release changes a bit by moving the
+# mux input to another tie.
 for { set bit 8 } { $bit < 16 } { incr bit } {
   set value [expr { ($field >> ($bit - 8)) & 1 }]
-  set constant [new_net "release_bit_$bit"]
-  if { $value } {
-    use_spare sg13g2_tiehi [list L_HI $constant]
-  } else {
-    use_spare sg13g2_tielo [list L_LO $constant]
+  set tie [pick_spare [expr { $value ? "sg13g2_tiehi" : "sg13g2_tielo" }]]
+  set constant [[$tie findITerm [expr { $value ? "L_HI" : "L_LO" }]] getNet]
+  if { $constant eq "NULL" } {
+    fail "[$tie getName] has no output net"
   }
+  touch $constant
   set old_next [pin_net $flop($bit) D]
   set next [new_net "release_next_$bit"]
   use_spare sg13g2_mux2_1 [list A0 $old_next A1 $constant S $select X $next]
   connect [inst $flop($bit)] D $next
-}
-
-# Open the tie nets that lost every load
-# Their tie cell's output stays open, as every free spare's does.
-set emptied {}
-foreach net $::touched_nets {
-  if { [string match {spare_*_low*} [$net getName]] && [llength [loads_of $net]] == 0 } {
-    lappend emptied $net
-  }
-}
-foreach net $emptied {
-  set ::touched_nets [lsearch -all -inline -not -exact $::touched_nets $net]
-  puts "ECO: [$net getName] has no load left and is removed"
-  [driver_of $net] disconnect
-  odb::dbNet_destroy $net
 }
 puts "ECO: [llength $::taken] spares used, [llength $::touched_nets] nets touched"
 

@@ -305,8 +305,11 @@ proc clear_window { x y half_x half_y } {
 
 # Build a cluster
 # Every input goes to a tie-low net of the cluster, at most eight pins to
-# a net. Outputs stay open. The flip-flop's clock, scan enable, reset and
-# data are tied like any other input, so it stands outside the chains.
+# a net. Outputs stay open. A spare tie's output still gets a net of its
+# own with no load, so that the netlist holds the tie, and a change in metal
+# reads the tie by joining that net. The flip-flop's clock, scan enable,
+# reset and data are tied like any other input, so it stands outside the
+# chains.
 set ::new_cells {}
 set ::anchors [dict create]
 set ::tie_nets {}
@@ -330,6 +333,10 @@ proc build_cluster { prefix contents x y } {
       set cell [add_spare "${prefix}_${function}$n" $master $x $y]
       foreach pin [input_pins $master] {
         lappend pins [$cell findITerm $pin]
+      }
+      if { $function in {tiehi tielo} } {
+        set net [odb::dbNet_create $::block "${prefix}_${function}${n}_out"]
+        [$cell findITerm [expr { $function eq "tiehi" ? "L_HI" : "L_LO" }]] connect $net
       }
     }
   }
