@@ -20,9 +20,9 @@ keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "the release field is a change in metal alone on the spare base, which keeps its cells, grid, ports and pins"
 
-# No cell is added, removed, resized or moved. The plan touches 45 nets: 15
+# No cell is added, removed, resized or moved. The plan touches 46 nets: 15
 # new ones (7 of the decode, 8 mux outputs), the 8 ties' own nets, the 8
-# stage bits' former D nets, the 8 nets that the decode reads and the 6 tie
+# stage bits' former D nets, the 8 nets that the decode reads and the 7 tie
 # nets that the spares taken leave. The cap leaves room for neighbours that
 # the router moves.
 [[goal]]

@@ -123,8 +123,11 @@ puts "ECO: advance taken from [$advance_tap getName], [llength [loads_of $advanc
 
 # Pick the nearest free spares
 # A spare is free while each input is on its cluster's tie net and its
-# output drives nothing.
+# output drives nothing. The cells that drive the tie nets are no spares.
 proc is_free { cell } {
+  if { [regexp {^spare_\d+_tie\d+$} [$cell getName]] } {
+    return 0
+  }
   foreach iterm [$cell getITerms] {
     if { [$iterm getSigType] in {POWER GROUND} } {
       continue
