@@ -43,3 +43,35 @@ eudialyte_eco,setup_slack_ns,0.240095
 eudialyte_eco,synth_cells,30485
 eudialyte_eco,timed_endpoints,53388
 eudialyte_eco,wire_length_um,2.93566e+06
+eudialyte_metal,bench_cycles,42940
+eudialyte_metal,bench_high_water_pages,107
+eudialyte_metal,bench_samples_per_kcycle,1000
+eudialyte_metal,cell_area_um2,759635
+eudialyte_metal,core_area_um2,3.38247e+06
+eudialyte_metal,die_area_um2,6.58949e+06
+eudialyte_metal,excepted_endpoints,10768
+eudialyte_metal,exceptions,16
+eudialyte_metal,hold_slack_ns,0.115557
+eudialyte_metal,max_delays_ns,28.695
+eudialyte_metal,period_ns,8.695
+eudialyte_metal,power_mw,121.603
+eudialyte_metal,setup_slack_ns,0.240095
+eudialyte_metal,synth_cells,30511
+eudialyte_metal,timed_endpoints,53388
+eudialyte_metal,wire_length_um,2.94145e+06
+eudialyte_spares,bench_cycles,42940
+eudialyte_spares,bench_high_water_pages,107
+eudialyte_spares,bench_samples_per_kcycle,1000
+eudialyte_spares,cell_area_um2,759635
+eudialyte_spares,core_area_um2,3.38247e+06
+eudialyte_spares,die_area_um2,6.58949e+06
+eudialyte_spares,excepted_endpoints,10768
+eudialyte_spares,exceptions,16
+eudialyte_spares,hold_slack_ns,0.115657
+eudialyte_spares,max_delays_ns,28.695
+eudialyte_spares,period_ns,8.695
+eudialyte_spares,power_mw,121.597
+eudialyte_spares,setup_slack_ns,0.240095
+eudialyte_spares,synth_cells,30485
+eudialyte_spares,timed_endpoints,53388
+eudialyte_spares,wire_length_um,2.94046e+06
