@@ -102,6 +102,10 @@ proc unannotated_nets {} {
     set name [string map {\\ {}} $name]
     set pin [get_pins -quiet $name]
     set net [expr {[llength $pin] ? [get_nets -quiet -of_objects $pin] : ""}]
+    # A spare cell's open output has no net, which the timer gives as NULL
+    if {$net eq "NULL"} {
+      set net ""
+    }
     if {$section eq "whole" && ([llength $net] == 0
         || [llength [get_ports -quiet -of_objects $net]] > 0
         || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0)} {
