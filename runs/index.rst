@@ -150,3 +150,24 @@ something.
      - 0
      - 753,107
      - ECO 1
+   * - eco-2
+     - eudialyte
+     - spare base on the eco-1 chip, recorded sign-off
+     - +0.240 (func)
+     - 0
+     - +0.116
+     - as route-3 (the stage routes only its tie nets)
+     - 0
+     - 759,635
+     - ECO 2
+   * - eco-2
+     - eudialyte
+     - release field in metal alone on the spare base, recorded sign-off, then
+       release run
+     - +0.240 (func)
+     - 0
+     - +0.116
+     - as route-3 (the stage routes only its touched nets)
+     - 0
+     - 759,635
+     - ECO 2
