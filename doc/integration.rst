@@ -8,23 +8,27 @@ drive and test it, and to rebuild and check its views. The pins and their
 protocols are in the Eudialyte-LWE interface document, and the pads one by one
 in the Pad list.
 
-Figures on this page come from the layout runs of run record ECO 1, which
-built release 1.1 (commit 843e7fb) from a clean checkout, and the read-back
-of the views built from them, and are named with that run. Release 1.1 is
-release 1.0's routed chip with the link stall change made by ECO: bit 6 of
-status word 8 and ``stat_error`` now also report a link that stopped taking
-words, as the interface document describes. The pads, pins, outline and
-every release 1.0 cell stand where release 1.0 put them.
+Figures on this page come from the layout runs of run record ECO 2, which
+built release 1.2 (commit a2b0719) from a clean checkout, and the read-back
+of the views built from them, and are named with that run. Release 1.2 is
+release 1.1's routed chip with 555 spare cells added in every layer and the
+release field of status word 12 wired from spares in metal alone, as the
+interface document describes. Release 1.1 added the link stall flag to
+release 1.0's routed chip by ECO. The pads, pins, outline and every release
+1.0 and 1.1 cell stand where release 1.0 and 1.1 put them. The spare cells
+are in the netlist, their inputs on tie cells and their outputs open, so
+that a later change can be made in metal alone.
 
 Hand-off views
 --------------
 
 None of the views is kept in the repository. ``make handoff`` builds both
-levels from a clean checkout through the timing ECO round and the link stall
-change, runs the changed chip's sign-off again when its parasitics are older
-than the final layout, writes the views below into ``build/handoff/`` and
-reads every one of them back. With ``RELEASE=1.0`` the chip's views come from
-release 1.0's layout and sign-off run instead.
+levels from a clean checkout through the timing ECO round, the link stall
+change, the spare base and the release field, runs release 1.2's sign-off
+again when its parasitics are older than the final layout, writes the views
+below into ``build/handoff/`` and reads every one of them back. With
+``RELEASE=1.1``, ``RELEASE=spares`` or ``RELEASE=1.0`` the chip's views come
+from that layout and its sign-off run instead.
 
 .. list-table::
    :header-rows: 1
@@ -79,7 +83,7 @@ Rebuilding and checking the views
    * - command
      - what it does
    * - ``make handoff``
-     - the ECO round and the change, the changed chip's sign-off if its
+     - the ECO round and both changes, release 1.2's sign-off if its
        parasitics are older than the final layout, the views and their
        read-back
    * - ``make handoff-views``
@@ -92,7 +96,8 @@ Rebuilding and checking the views
        ``PAD_DEF``
 
 After ``make signoff``, run ``make handoff-views``, because ``make handoff``
-runs the ECO round and the change again and with them the chip's sign-off. To build the views
+runs the ECO round and the changes again and with them the chip's sign-off.
+To build the views
 from a layout in another folder, give make its folders, as in
 ``make handoff-views BUILD_DIR=... SIGNOFF_OUT=... HANDOFF=...``.
 
@@ -105,7 +110,7 @@ parasitics. It also reads the two abstracts on their own in a wrapper that
 joins every pin to a port, and times both. KLayout reads both GDS files and
 finds the top cell and the four lanes in the chip. Any fault stops make.
 
-On the views of run record ECO 1, the read-back printed the following.
+On the views of run record ECO 2, the read-back printed the following.
 
 .. list-table::
    :header-rows: 1
@@ -118,15 +123,16 @@ On the views of run record ECO 1, the read-back printed the following.
        Liberty views, as in the netlists, supplies IOVDD, IOVSS, VDD and VSS
        at the chip and VDD and VSS at the lane
    * - chip netlist
-     - 40,534 cells, 4 of them lanes and 72 pad cells, 54 ports
+     - 41,089 cells, 4 of them lanes and 72 pad cells, 54 ports
    * - parasitics
-     - no loaded net unannotated at any corner, 78 port or unloaded nets left
-       out, no name unknown to the netlist
+     - no loaded net unannotated at any corner, 452 port or unloaded nets
+       left out (the spare cells' open outputs among them), no name unknown
+       to the netlist
    * - worst setup slack, functional mode
      - +0.240 ns at slow, at ``pix_data[0]``, and +0.572 ns at typical and
        +0.480 ns at fast, each at ``link_data[1]``
    * - worst hold slack, functional mode
-     - +0.364 ns at slow, +0.207 ns at typical, +0.116 ns at fast
+     - +0.364 ns at slow, +0.206 ns at typical, +0.116 ns at fast
    * - abstracts
      - the chip 2,567 x 2,567 um with 58 pins, the lane 278.49 x 278.49 um
        with 178 pins, every pin joined in the wrapper
@@ -266,7 +272,7 @@ The link pads are ``sg13g2_IOPadOut30mA`` and the status and scan output pads
 2.1 pF at the slow corner, below the 10 pF board load, so the timing at 10 pF
 comes from the pads' delay tables, which reach that load.
 
-The read-back of run record ECO 1's views found these worst slacks in functional
+The read-back of run record ECO 2's views found these worst slacks in functional
 mode against the figures above, with the sign-off run's parasitics.
 
 .. list-table::
@@ -370,7 +376,7 @@ Hold ``test_mode`` high and ``rst_n`` high throughout shift and capture.
    * - ``rst_n``
      - high through shift and capture
 
-.. list-table:: Chains of run record ECO 1
+.. list-table:: Chains of run record ECO 2
    :header-rows: 1
 
    * - chain
@@ -399,8 +405,10 @@ is ``scan_in[i]`` itself, and goes on through the top's flip-flops to
 ``scan_out[i]``. A lockup latch (``sg13g2_dllrq_1``, transparent while its
 clock is low) sits wherever a chain passes from one clock tree to another, and
 adds no shift cycle. Release 1.1 put the link stall count's 16 flip-flops into
-chain 2 and its flag into chain 0. The shift simulation of the routed netlists
-passed on all four chains at 50 MHz in run record ECO 1.
+chain 2 and its flag into chain 0. Release 1.2 changed no chain. Its 31 spare
+scan flip-flops stand outside the chains, with clock, scan enable, reset and
+data on tie cells, so they neither shift nor capture. The shift simulation of
+the routed netlists passed on all four chains at 50 MHz in run record ECO 2.
 
 The tester drives ``scan_in``, ``scan_en`` and the other inputs within 5 ns
 after the rising edge of ``core_clk`` and strobes the outputs from 15 ns after
@@ -414,14 +422,15 @@ next pattern goes in.
 Power
 -----
 
-In the chip's sign-off run of run record ECO 1, the workload (a 1,024 x 24
-frame of full-range noise at 80 Msps) took 121.6 mW, 58.4 mW of it in the
-pads. That
+In release 1.2's sign-off run of run record ECO 2, the workload (a 1,024 x
+24 frame of full-range noise at 80 Msps) took 121.6 mW, 58.4 mW of it in the
+pads. The spare cells add no power beyond their leakage, since none of them
+switches. That
 figure counts each lane at the activity of the lane's own bench, 3.49 mW a
 lane, which is an upper bound for a lane on the workload. The static IR drop on
 the core grid was 0.881% (10.6 mV) on VDD and 0.802% (9.6 mV) on VSS, with the
 real supply pads as the only sources, against a limit of 2.5%. Every supply
-segment stayed under its DC electromigration limit, at worst 0.433 of it on a
+segment stayed under its DC electromigration limit, at worst 0.434 of it on a
 TopMetal1 strap near the north-east of the ring. The coder lane's own sign-off
 run gave 3.49 mW on its bench, 0.042% of drop and at worst 0.061 of the
 electromigration limit, on Metal1.
@@ -436,9 +445,10 @@ TopMetal1 and TopMetal2 straps cross it.
 Open items
 ----------
 
-The chip is not signed off. Its recorded sign-off run of run record ECO 1
+The chip is not signed off. Its recorded sign-off run of run record ECO 2
 gave SIGNOFF OPEN and its release run SIGNOFF FAIL, both on the mutant score
-alone. The coder lane's runs gave SIGNOFF PASS at both. These items are open.
+alone, as at releases 1.0 and 1.1. The coder lane's runs gave SIGNOFF PASS at
+both. These items are open.
 
 .. list-table::
    :header-rows: 1
@@ -456,5 +466,5 @@ alone. The coder lane's runs gave SIGNOFF PASS at both. These items are open.
      - 50.97% against the 52% target, in the outline that the RTL freeze
        fixed, since the review changes later took cells out of the lanes
    * - cells
-     - 43,550 in all (30,334 at the top, 104 added by the change, and 3,278
-       in each lane) against about 30,000 planned
+     - 44,105 in all (30,334 at the top, 104 added by the link stall change,
+       555 spares, and 3,278 in each lane) against about 30,000 planned
