@@ -5,19 +5,37 @@ set checks 0
 set open_items 0
 set passed 0
 
+# Configuration of the layout
+set configurations {eudialyte eudialyte_eco eudialyte_spares eudialyte_metal eudialyte_r2}
+set configuration [expr { [info exists ::env(FLOORPLAN_CONFIG)] ? $::env(FLOORPLAN_CONFIG) : "" }]
+if { $configuration ni $configurations } {
+  puts "FAIL  configuration: FLOORPLAN_CONFIG is '$configuration', not one of [join $configurations {, }]"
+  exit 1
+}
+set release2 [expr { $configuration eq "eudialyte_r2" }]
+puts "Configuration $configuration"
+
 # Misses listed in signoff/pending
-# A row keyed floorplan-NAME, with the check's name in hyphens, holds a
-# failing check open with its reason. A listed check that passes fails, so
-# that no row outlives its miss.
+# A row keyed floorplan-NAME@CONFIG, with the check's name in hyphens, holds
+# a failing check of that configuration's layout open with its reason. Rows
+# of other configurations are left alone. A listed check that passes fails,
+# so that no row outlives its miss. The floorplan record owns the rows of
+# floorplan-bank-stages.
 proc listed_misses { } {
   set listed [dict create]
+  set ::bad_rows {}
   set pending [expr { [info exists ::env(PENDING_FILE)] ? $::env(PENDING_FILE) : "signoff/pending" }]
   if { ![file exists $pending] } {
     return $listed
   }
   set handle [open $pending]
   foreach line [split [read $handle] "\n"] {
-    if { [regexp {^floorplan-(\S+)\s+(.*)$} $line -> key reason] } {
+    if { ![regexp {^floorplan-(\S+)\s+(.*)$} $line -> row reason] } {
+      continue
+    }
+    if { ![regexp {^(.+)@([^@]+)$} $row -> key row_config] || $row_config ni $::configurations } {
+      lappend ::bad_rows "floorplan-$row"
+    } elseif { $key ne "bank-stages" && $row_config eq $::configuration } {
       dict set listed $key $reason
     }
   }
@@ -37,7 +55,7 @@ proc report { name ok detail } {
     puts "PASS  $name: $detail"
     incr passed
   } elseif { $ok } {
-    puts "FAIL  $name: $detail; it passes, so its row floorplan-$key in signoff/pending must go"
+    puts "FAIL  $name: $detail; it passes, so its row floorplan-$key@$::configuration in signoff/pending must go"
     incr failures
   } elseif { $listed } {
     puts "OPEN  $name: $detail; listed in signoff/pending"
@@ -117,7 +135,9 @@ report "instances" [expr { [llength $srams] == 12 && [llength $banks] == 8 && [l
 
 # Starting utilization
 # Every standard cell of both levels counts, from the netlists before scan,
-# with the SRAMs, over the core less the keep-out.
+# with the SRAMs, over the core less the keep-out. Release 2.0 adds its
+# spares after global placement, so they are counted from the layout. Its
+# field ties are instantiated in the RTL and stand in the netlist already.
 set keepout 250.0
 set top_area [area_figure $::env(TOP_AREA_FILE)]
 set lane_area [area_figure $::env(LANE_AREA_FILE)]
@@ -126,12 +146,32 @@ foreach sram $srams {
   set box [$sram getBBox]
   set sram_area [expr { $sram_area + [um [$box dx]] * [um [$box dy]] }]
 }
+set spare_area 0.0
+set spare_cells 0
+if { $release2 } {
+  foreach cell $cells {
+    if { [string match spare_* [$cell getName]] } {
+      set master [$cell getMaster]
+      set spare_area [expr { $spare_area + [um [$master getWidth]] * [um [$master getHeight]] }]
+      incr spare_cells
+    }
+  }
+}
 set core_area [expr { [um [$core dx]] * [um [$core dy]] }]
-set used [expr { $top_area + [llength $lanes] * $lane_area + $sram_area }]
+set used [expr { $top_area + [llength $lanes] * $lane_area + $sram_area + $spare_area }]
 set utilization [expr { 100.0 * $used / ($core_area - $keepout * $keepout) }]
-report "starting utilization" [expr { $utilization >= 51.0 && $utilization <= 52.5 }] \
-  [format "%.2f%% (target 52%%): %.0f um2 top cells, %d x %.0f um2 lane cells, %.0f um2 SRAMs, core %.2f x %.2f um" \
-    $utilization $top_area [llength $lanes] $lane_area $sram_area [um [$core dx]] [um [$core dy]]]
+if { $release2 } {
+  set utilization_ok [expr { $utilization >= 51.5 && $utilization < 52.5 }]
+  set band "at least 51.5%, below 52.5%"
+  set spare_detail [format ", %.0f um2 in %d spare cells" $spare_area $spare_cells]
+} else {
+  set utilization_ok [expr { $utilization >= 51.0 && $utilization <= 52.5 }]
+  set band "51.0% to 52.5%"
+  set spare_detail ""
+}
+report "starting utilization" $utilization_ok \
+  [format "%.2f%% (target 52%%, %s): %.0f um2 top cells, %d x %.0f um2 lane cells, %.0f um2 SRAMs%s, core %.2f x %.2f um" \
+    $utilization $band $top_area [llength $lanes] $lane_area $sram_area $spare_detail [um [$core dx]] [um [$core dy]]]
 report "square core" [expr { abs([$core dx] - [$core dy]) <= round(3.78 * $dbu) }] \
   [format "%.2f x %.2f um, die %.2f x %.2f um" [um [$core dx]] [um [$core dy]] [um [$die dx]] [um [$die dy]]]
 
@@ -806,10 +846,55 @@ if { [llength $spare_faults] } {
 }
 report "spare flops" [expr { [llength $spare_faults] == 0 }] $spare_detail
 
+# Release field ties
+# Each bit of the release field in status word 12 is a tie cell of its own,
+# held by name through the tie repair, so that a metal revision changes a
+# bit by moving one connection.
+set field_values [dict create eudialyte_r2 0x20]
+if { [dict exists $field_values $configuration] } {
+  set field_faults {}
+  set field_value 0
+  for { set bit 0 } { $bit < 8 } { incr bit } {
+    set name "u_output_framer.u_release_field.gen_bit\[$bit\].u_tie"
+    set tie [$block findInst [string map {\[ \\\[ \] \\\]} $name]]
+    if { $tie eq "NULL" } {
+      set tie [$block findInst $name]
+    }
+    if { $tie eq "NULL" } {
+      lappend field_faults "no $name"
+      continue
+    }
+    set master [[$tie getMaster] getName]
+    if { $master ni {sg13g2_tiehi sg13g2_tielo} } {
+      lappend field_faults "$name is $master"
+      continue
+    }
+    if { $master eq "sg13g2_tiehi" } {
+      set field_value [expr { $field_value | (1 << $bit) }]
+    }
+    set output [$tie findITerm [expr { $master eq "sg13g2_tiehi" ? "L_HI" : "L_LO" }]]
+    set net [$output getNet]
+    set loads [expr { $net eq "NULL" ? 0 : [load_count $net $output] }]
+    if { $loads != 1 } {
+      lappend field_faults "$name drives [plural $loads load]"
+    }
+  }
+  set expected [dict get $field_values $configuration]
+  if { [llength $field_faults] == 0 && $field_value != $expected } {
+    lappend field_faults [format "the ties give 0x%02X, not %s" $field_value $expected]
+  }
+  report "release field ties" [expr { [llength $field_faults] == 0 }] \
+    [expr { [llength $field_faults] ? [join $field_faults {, }] : [format "0x%02X from eight ties, each with one load" $field_value] }]
+}
+
 # A row that names no check fails too
+foreach row $::bad_rows {
+  puts "FAIL  signoff/pending: row $row names no chip configuration"
+  incr failures
+}
 foreach key [dict keys $::listed] {
   if { [lsearch -exact $::reported_keys $key] < 0 } {
-    puts "FAIL  signoff/pending: row floorplan-$key names no check"
+    puts "FAIL  signoff/pending: row floorplan-$key@$configuration names no check"
     incr failures
   }
 }

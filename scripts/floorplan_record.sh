@@ -10,6 +10,8 @@ lane_results=$flow_dir/coder_lane/results/ihp-sg13g2/coder_lane/base
 lane_netlist=${LANE_NETLIST:-$lane_results/6_final.v}
 work=${RECORD_WORK:-$root/build/floorplan_record}
 page=${RECORD_PAGE:-$root/doc/floorplan_record.rst}
+pending=${PENDING_FILE:-signoff/pending}
+config=${RECORD_CONFIG:-}
 openroad=${RECORD_OPENROAD:-openroad}
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
@@ -21,9 +23,18 @@ fail() {
   exit 1
 }
 
+# Name the configuration
+# Only its rows of signoff/pending are read.
+case $config in
+  eudialyte | eudialyte_eco | eudialyte_spares | eudialyte_metal | eudialyte_r2) ;;
+  "") fail "RECORD_CONFIG is not set; give eudialyte, eudialyte_eco, eudialyte_spares, eudialyte_metal or eudialyte_r2" ;;
+  *) fail "RECORD_CONFIG=$config is no chip configuration" ;;
+esac
+
 for file in "$def" "$chip_netlist" "$lane_netlist" "$lane_results/coder_lane.lef"; do
   [ -f "$file" ] || fail "$file not found"
 done
+echo "record: configuration $config"
 echo "record: layout $def"
 echo "record: netlists $chip_netlist and $lane_netlist"
 
@@ -62,13 +73,20 @@ changes=""
 echo "record: reading the layout"
 RECORD_LEFS="$flow_home/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $flow_home/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $flow_home/platforms/ihp-sg13g2/lef/sg13g2_io.lef $flow_home/platforms/ihp-sg13g2/lef/bondpad_70x70.lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef $lane_results/coder_lane.lef" \
 RECORD_DEF=$def RECORD_DEF_NAME=${def#$root/} RECORD_PAGE=$page \
+RECORD_CONFIG=$config RECORD_PENDING=$pending \
 RECORD_RTL_CYCLES=$rtl_cycles RECORD_NETLIST_CYCLES=$netlist_cycles \
 RECORD_COMMIT=$commit RECORD_CHANGES=$changes \
   timeout 1800 "$openroad" -no_init -no_splash -threads 4 -exit scripts/floorplan_record.tcl > "$work/record.log" 2>&1
 status=$?
 grep '^record:' "$work/record.log"
-if [ $status -ne 0 ]; then
+if [ $status -eq 3 ]; then
+  fail "bank stages, as the line above says"
+elif [ $status -ne 0 ]; then
   tail -n 5 "$work/record.log"
   fail "layout measurement"
 fi
-echo "PASS floorplan-record"
+if grep -q '^record: OPEN' "$work/record.log"; then
+  echo "OPEN floorplan-record: bank stages listed in $pending"
+else
+  echo "PASS floorplan-record"
+fi
