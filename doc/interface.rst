@@ -398,7 +398,8 @@ included.
    * - 12
      - cause in bits [1:0], bit 0 frame end and bit 1 request
    * -
-     - release in bits [15:8], major in [15:12] and minor in [11:8] (release 1.2)
+     - release in bits [15:8], major in [15:12] and minor in [11:8] (release 1.2,
+       0x20 in release 2.0)
    * - 13, 14
      - CRC-32
 
@@ -410,8 +411,25 @@ packet starts. Bits [7:2] of word 12 are zero.
 Release 1.2 adds the release field, so that you can tell which release of the
 chip sends the packets. A chip of release 1.2 sends major release 1 and minor
 release 2, so word 12 reads 0x12 in its high byte in every status packet.
-Releases 1.0 and 1.1 send zero there, and a zero field therefore means release
-1.0 or 1.1. Take the cause from bits [1:0] alone.
+Release 2.0 sends major release 2 and minor release 0, so its word 12 reads
+0x20 in its high byte. Releases 1.0 and 1.1 send zero there, and a zero field
+therefore means release 1.0 or 1.1. Take the cause from bits [1:0] alone.
+
+.. list-table:: Release field in word 12
+   :header-rows: 1
+   :widths: 30 70
+
+   * - release
+     - bits [15:8]
+   * - 1.0, 1.1
+     - 0x00
+   * - 1.2
+     - 0x12
+   * - 2.0
+     - 0x20
+
+In release 2.0 each bit of the field comes from a tie cell of its own, so
+that a metal revision of the chip changes a bit by moving one connection.
 
 .. list-table:: Marker packet (precincts dropped for want of a slot)
    :header-rows: 1

@@ -627,6 +627,38 @@ changes a bit by moving one connection in metal. A field in the default arm
 would also load in the CRC cycles and differ from the layout there, which is
 why word 12 has an arm of its own.
 
+Release 2.0 sets the constants to major release 2 and minor release 0, so the
+field reads 0x20. Its field comes from tie cells of its own in the RTL rather
+than from spares. The wrapper ``release_field`` (instance ``u_release_field``
+in ``output_framer``) takes the field as its parameter ``VALUE`` and drives
+each bit of its output ``value`` from one kit cell, sg13g2_tiehi for a one and
+sg13g2_tielo for a zero. The arm of word 12 becomes
+``{release_value, 6'd0, sent_cause}``, and nothing else in the framer changes.
+Every cell has the same name whatever its value, so that you find bit N at
+``u_output_framer.u_release_field.gen_bit[N].gen_tie.u_tie``. Synthesis keeps
+the eight cells as written, each with one load. The layout holds them and
+their nets with ``dont_touch`` ahead of the tie fanout repair, which would
+otherwise replace them under new names, and places each beside a spare tie of
+the other value by the word stage. A metal revision then changes a bit by
+moving one connection.
+
+.. list-table:: Release field by release
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - release
+     - field
+     - source of the bits
+   * - 1.0, 1.1
+     - 0x00
+     - zeros of the default arm
+   * - 1.2
+     - 0x12
+     - spare tie cells wired in metal
+   * - 2.0
+     - 0x20
+     - eight tie cells in ``release_field``
+
 Reader, crossbar and stations
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -11,7 +11,7 @@ MARKER_WORDS = 6
 CONFIG_KEY = 0x1E5
 
 # Release field of status word 12, major in bits 15:12 and minor in 11:8
-RELEASE_FIELDS = {"1.0": 0x00, "1.1": 0x00, "1.2": 0x12}
+RELEASE_FIELDS = {"1.0": 0x00, "1.1": 0x00, "1.2": 0x12, "2.0": 0x20}
 
 
 class PacketError(ValueError):
@@ -55,10 +55,10 @@ def precinct_packet(frame_number, index, width, height, segments,
 
 def status_packet(frame_number, width, height, alarm, clear, fill, high_water,
                   flags, lost, dropped, cause, release="1.1"):
-    """Status packet of a chip of the given release, "1.0", "1.1" or "1.2".
+    """Status packet of a chip of the given release, "1.0", "1.1", "1.2" or "2.0".
 
-    Release 1.2 puts its release field into the high byte of word 12. The
-    earlier releases leave that byte zero.
+    Releases 1.2 and 2.0 put their release field (0x12, 0x20) into the high
+    byte of word 12. Releases 1.0 and 1.1 leave that byte zero.
     """
     if release not in RELEASE_FIELDS:
         raise PacketError(f"no release {release}")

@@ -286,14 +286,17 @@ class PacketTest(unittest.TestCase):
             self.assertEqual(earlier[12], cause)
             self.assertEqual(status_packet(*fields, cause, release="1.0"), earlier)
             self.assertEqual(status_packet(*fields, cause, release="1.1"), earlier)
-            current = status_packet(*fields, cause, release="1.2")
-            self.assertEqual(current[12], 0x1200 | cause)
-            self.assertEqual(current[:12], earlier[:12])
-            self.assertNotEqual(current[13:], earlier[13:])
+            for release, field in (("1.2", 0x12), ("2.0", 0x20)):
+                current = status_packet(*fields, cause, release=release)
+                self.assertEqual(current[12], field << 8 | cause)
+                self.assertEqual(current[:12], earlier[:12])
+                self.assertNotEqual(current[13:], earlier[13:])
 
         # Parse the field back and keep the cause apart from it
         status, = parse_stream(status_packet(*fields, 2, release="1.2"))
         self.assertEqual((status["release"], status["cause"]), (0x12, 2))
+        status, = parse_stream(status_packet(*fields, 3, release="2.0"))
+        self.assertEqual((status["release"], status["cause"]), (0x20, 3))
         status, = parse_stream(status_packet(*fields, 1))
         self.assertEqual((status["release"], status["cause"]), (0, 1))
 
