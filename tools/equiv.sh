@@ -11,12 +11,11 @@ level=$1
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 design=designs/$level.json
-config=flow/$level/config.mk
-results=build/flow/$level/results/ihp-sg13g2/$level/base
+flow_dir=${FLOW_DIR:-$root/build/flow}
 threads=${EQUIV_THREADS:-4}
 budget=${EQUIV_BUDGET_S:-1800}
 
-for tool in gatesyn eqcheck python3; do
+for tool in gatesyn eqcheck python3 make; do
   if ! command -v $tool > /dev/null; then
     echo "equiv: $tool is not installed" >&2
     exit 2
@@ -26,6 +25,32 @@ if [ ! -f "$design" ]; then
   echo "equiv: no design description $design" >&2
   exit 2
 fi
+
+# Top module and flow settings
+# A release's own settings include the chip's, so the black boxes are read
+# through the flow rather than from the file.
+top=$(python3 -c "import json, sys; print(json.load(open(sys.argv[1]))['top'])" "$design") || exit 2
+config=flow/$level/config.mk
+if [ ! -f "$config" ]; then
+  config=flow/$top/config.mk
+fi
+if ! settings=$(make --no-print-directory -f "${FLOW_HOME:-/opt/orfs/flow}/Makefile" \
+    DESIGN_CONFIG="$root/$config" print-SYNTH_BLACKBOXES 2>&1); then
+  echo "$settings" | tail -n 5 >&2
+  echo "equiv: flow settings of $config not read" >&2
+  exit 2
+fi
+boxes=$(echo "$settings" | sed -n 's/^SYNTH_BLACKBOXES: *//p')
+
+# Results of the level's flow variant
+case $level in
+  eudialyte_r2)
+    results=$flow_dir/$top/results/ihp-sg13g2/$top/r2
+    ;;
+  *)
+    results=$flow_dir/$top/results/ihp-sg13g2/$top/base
+    ;;
+esac
 
 # Pick the netlist
 if [ $# -ge 2 ]; then
@@ -37,7 +62,7 @@ if [ ! -f "$netlist" ]; then
   echo "equiv: no netlist $netlist" >&2
   exit 2
 fi
-echo "equiv: $level, $netlist against the RTL"
+echo "equiv: $level (top $top${boxes:+, boxes $boxes}), $netlist against the RTL"
 
 # Work in the real folder, inputs one below
 # The checker refuses paths through links and inputs in its own folder.
@@ -58,7 +83,6 @@ done
 mapfile -t sources < <(python3 -c "import json, sys; print('\n'.join(json.load(open(sys.argv[1]))['files']))" "$design")
 clocks=$(python3 -c "import json, sys; print(', '.join(\"'%s'\" % c['port'] for c in json.load(open(sys.argv[1]))['clocks']))" "$design")
 clock_count=$(python3 -c "import json, sys; print(len(json.load(open(sys.argv[1]))['clocks']))" "$design")
-boxes=$(sed -n 's/^export SYNTH_BLACKBOXES *= *//p' "$config")
 
 # Pads as plain wires
 # The pad cells' Liberty marks them as pads, which the checker keeps as
@@ -78,7 +102,7 @@ for lib in "${libs[@]}"; do
   lib_options+=(--lib "$lib")
 done
 echo "equiv: writing the reference"
-if ! gatesyn ref --top "$level" "${box_options[@]}" --all-boxes "${lib_options[@]}" \
+if ! gatesyn ref --top "$top" "${box_options[@]}" --all-boxes "${lib_options[@]}" \
     --remove-port scan_out --findings "$work/in/findings.txt" -o "$work/in/ref.v" \
     "${sources[@]}" "$work/in/pads.v" > "$work/ref.log" 2>&1; then
   tail -n 20 "$work/ref.log"
@@ -136,8 +160,8 @@ lib_list=$(printf "'%s', " "${libs[@]}")
   echo "input_paths:"
   echo "  - ['in/ref.v', 'in/ref.v.boxes']"
   echo "  - ['in/net.v', 'in/pads.v', 'in/ref.v.boxes']"
-  echo "verilog_design1_top: '$level'"
-  echo "verilog_design2_top: '$level'"
+  echo "verilog_design1_top: '$top'"
+  echo "verilog_design2_top: '$top'"
   echo "liberty_files: [${lib_list%, }]"
   echo "golden_x: free"
   echo "coarse_cells: true"
