@@ -11,7 +11,7 @@ SCRIPTS := flow/scripts
 LANE_VIEWS := $(LANE_RESULTS)/$(LANE).lef $(foreach corner,slow typ fast,$(LANE_RESULTS)/$(LANE)_$(corner).lib)
 
 .PHONY: lane-synth lane-place lane-route lane-gds lane-views top-synth top-place top-route top-gds eco
-.PHONY: signoff-lane signoff-top signoff-eco signoff-spares signoff-metal signoff floorplan-check scan-checks
+.PHONY: signoff-lane signoff-top signoff-eco signoff-spares signoff-metal signoff-r2 signoff floorplan-check scan-checks
 .DEFAULT_GOAL := top-place
 
 # Each flow step takes NUM_CORES threads of its own, and the levels build in
@@ -249,6 +249,106 @@ field-change: spares field-synth
 	$(call run_flow,$(TOP)) FLOW_VARIANT=$(FIELD) do-6_report do-gds
 	$(MAKE) --no-print-directory $(FIELD_RESULTS)/$(TOP).gds
 
+# Release 2.0
+# A derivative die, every layer new, in the outline that the 52% starting
+# utilization gives. It has release 1.2's function with a release field of
+# 2.0, a third patch on a copy of the release 1.2 sources. Its flow settings
+# and hooks are files of their own, so that every release 1.x input stays as
+# it was.
+R2_PATCH := release_2_0
+R2_SOURCES := build/eco/src_2.0
+.PHONY: r2-sources
+
+r2-sources: field-sources
+	rm -rf build/eco/staging
+	mkdir -p build/eco/staging $(R2_SOURCES)
+	cp -r $(FIELD_SOURCES)/. build/eco/staging/
+	patch -s -d build/eco/staging -p1 < eco/$(R2_PATCH).patch
+	rsync -rc --delete build/eco/staging/ $(R2_SOURCES)/
+	rm -rf build/eco/staging
+
+# Flow of release 2.0
+# The chip's flow as a variant of its own, with the release's settings and
+# hooks, on the synthesis of the release 2.0 sources.
+R2_CONFIG := flow/$(TOP)_r2/config.mk
+R2_SCRIPTS := $(SCRIPTS)/r2
+R2_RESULTS := $(BUILD_DIR)/$(TOP)/results/ihp-sg13g2/$(TOP)/r2
+R2_NETLIST := $(BUILD_DIR)/$(TOP)/synth_r2/$(TOP).v
+run_r2 = $(call run_flow,$(TOP)) DESIGN_CONFIG=$(abspath $(R2_CONFIG)) FLOW_VARIANT=r2 \
+	SYNTH_NETLIST_FILES=$(R2_NETLIST) -o $(R2_RESULTS)/1_2_yosys.v -o $(R2_RESULTS)/1_2_yosys.sdc
+.PHONY: r2-synth r2-size r2-place r2-route r2-gds
+
+# $(1) stage database, $(2) inputs
+define r2_stage_inputs
+$(BUILD_DIR)/$(TOP)/stamps_r2/$(1): $(2)
+	@mkdir -p $$(dir $$@)
+	rm -f $(R2_RESULTS)/$(1).odb
+	@touch $$@
+endef
+
+R2_STAGES := $(addprefix $(BUILD_DIR)/$(TOP)/stamps_r2/,2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn 3_3_place_gp 3_5_place_dp)
+$(eval $(call r2_stage_inputs,1_synth,$(LANE_RESULTS)/$(LANE).lef))
+$(eval $(call r2_stage_inputs,2_1_floorplan,$(R2_CONFIG) flow/$(TOP)/config.mk $(SCRIPTS)/make_tracks.tcl $(SCRIPTS)/routing_layers.tcl $(SCRIPTS)/chip_plan.tcl $(R2_SCRIPTS)/plan.tcl $(R2_SCRIPTS)/size.tcl $(R2_SCRIPTS)/spare_cells.tcl $(SCRIPTS)/pad_ring.tcl $(R2_SCRIPTS)/pad_ring.tcl $(SCRIPTS)/chip_floorplan.tcl $(SCRIPTS)/scan_replace.tcl $(SCRIPTS)/scan_ports.tcl $(LANE_RESULTS)/cell_area.txt))
+$(eval $(call r2_stage_inputs,2_2_floorplan_macro,$(R2_SCRIPTS)/macros.tcl))
+$(eval $(call r2_stage_inputs,2_3_floorplan_tapcell,$(SCRIPTS)/chip_rows.tcl $(R2_SCRIPTS)/rows.tcl))
+$(eval $(call r2_stage_inputs,2_4_floorplan_pdn,$(SCRIPTS)/chip_pdn.tcl $(R2_SCRIPTS)/pdn_vias.tcl))
+$(eval $(call r2_stage_inputs,3_3_place_gp,$(SCRIPTS)/chip_placement.tcl $(R2_SCRIPTS)/placement.tcl $(SCRIPTS)/scan_stitch.tcl $(R2_SCRIPTS)/stitch_spares.tcl $(LANE_RESULTS)/scan_chains.txt))
+$(eval $(call r2_stage_inputs,3_5_place_dp,$(SCRIPTS)/chip_legalize.tcl $(SCRIPTS)/placement_report.tcl $(R2_SCRIPTS)/placement_report.tcl))
+R2_ROUTE_STAGES := $(addprefix $(BUILD_DIR)/$(TOP)/stamps_r2/,4_1_cts 5_1_grt 5_2_route)
+$(eval $(call r2_stage_inputs,4_1_cts,$(SCRIPTS)/chip_post_cts.tcl $(SCRIPTS)/link_balance.tcl $(SCRIPTS)/post_cts.tcl $(LANE_VIEWS)))
+$(eval $(call r2_stage_inputs,5_1_grt,$(SCRIPTS)/routing_capacity.tcl $(SCRIPTS)/chip_global_route.tcl))
+$(eval $(call r2_stage_inputs,5_2_route,$(SCRIPTS)/chip_decap.tcl))
+
+r2-synth: r2-sources lane-gds $(BUILD_DIR)/$(TOP)/stamps_r2/1_synth
+	$(run_r2) synthesis
+	$(run_r2) $(R2_RESULTS)/1_synth.odb
+	$(MAKE) --no-print-directory $(R2_RESULTS)/cell_area.txt
+
+$(R2_RESULTS)/cell_area.txt: $(R2_RESULTS)/1_synth.odb scripts/cell_area.tcl
+	DESIGN_DB=$< AREA_FILE=$@ $(OPENROAD_EXE) -exit -no_splash scripts/cell_area.tcl
+
+# Sizing alone
+# The sizing script on the synthesized netlist, once for each arrangement
+# of the north row, in seconds. Each writes its figures to its own file.
+R2_ARRANGEMENTS := release_1 lane_edges edge_fed
+r2-size:
+	$(foreach arrangement,$(R2_ARRANGEMENTS),$(run_r2) run RUN_SCRIPT=$(abspath $(R2_SCRIPTS)/size_alone.tcl) \
+	  RUN_LOG_NAME_STEM=size_$(arrangement) R2_ARRANGEMENT=$(arrangement) &&) true
+	$(foreach arrangement,$(R2_ARRANGEMENTS),echo && cat $(R2_RESULTS)/size_$(arrangement).txt &&) true
+
+r2-place: r2-synth $(R2_STAGES)
+	$(run_r2) $(R2_RESULTS)/3_place.odb $(R2_RESULTS)/3_place.sdc
+	$(MAKE) --no-print-directory $(R2_RESULTS)/3_place.def
+
+r2-route: r2-place $(R2_ROUTE_STAGES)
+	$(run_r2) $(R2_RESULTS)/6_final.def
+
+# Timing rounds on the routed release 2.0 chip
+# The same two rounds as release 1.0's, in a flow variant of their own: one
+# with the layout constraints, one in scan shift for the test inputs' hold.
+# The final report and the GDS with seal ring and fill follow as for
+# release 1.x.
+R2_FINAL := $(BUILD_DIR)/$(TOP)/results/ihp-sg13g2/$(TOP)/r2_eco
+run_r2_eco = $(call run_flow,$(TOP)) DESIGN_CONFIG=$(abspath $(R2_CONFIG)) FLOW_VARIANT=r2_eco \
+	SYNTH_NETLIST_FILES=$(R2_NETLIST) run RUN_SCRIPT=$(abspath $(SCRIPTS)/eco.tcl)
+.PHONY: r2-eco
+
+r2-eco: r2-route
+	rm -f $(R2_FINAL)/6_0_eco.odb $(R2_FINAL)/6_1_fill.odb
+	$(run_r2_eco) RUN_LOG_NAME_STEM=6_0_eco ECO_OUT=6_0_eco ECO_REPAIR=all \
+	  ECO_DB=$(R2_RESULTS)/6_final.odb ECO_SDC=$(R2_RESULTS)/6_1_fill.sdc
+	test -f $(R2_FINAL)/6_0_eco.odb
+	$(run_r2_eco) RUN_LOG_NAME_STEM=6_0_eco_shift ECO_OUT=6_1_fill ECO_REPAIR=hold \
+	  ECO_DB=$(R2_FINAL)/6_0_eco.odb ECO_SDC=$(abspath constraints/$(TOP)_shift.sdc)
+	test -f $(R2_FINAL)/6_1_fill.odb
+	cp $(R2_FINAL)/6_0_eco.sdc $(R2_FINAL)/6_1_fill.sdc
+	cp $(R2_FINAL)/6_1_fill.sdc $(R2_FINAL)/6_final.sdc
+	$(call run_flow,$(TOP)) DESIGN_CONFIG=$(abspath $(R2_CONFIG)) FLOW_VARIANT=r2_eco \
+	  SYNTH_NETLIST_FILES=$(R2_NETLIST) do-6_report do-gds
+	$(MAKE) --no-print-directory $(R2_FINAL)/$(TOP).gds
+
+r2-gds: r2-eco
+
 # Sign-off
 # Each level's run keeps its reports under build/signoff. The full run
 # rebuilds both levels to the ECO's GDS and the change on it, checks the
@@ -274,13 +374,16 @@ signoff-spares:
 signoff-metal:
 	signoff run signoff/$(TOP)_metal.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/$(TOP)_metal
 
+signoff-r2:
+	signoff run signoff/$(TOP)_r2.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/$(TOP)_r2
+
 # The chips' runs go one after the other. Side by side, with a CI run
 # beside them, they went past the machine's 47 GB, and the kernel stopped
 # one of them. The scan checks also run on the spare base, whose spare
 # flip-flops stand outside the chains.
 signoff: field-change
 	status=0; \
-	$(MAKE) --no-print-directory floorplan-check FLOORPLAN_DB=$(FIELD_RESULTS)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory floorplan-check RELEASE=1.2 FLOORPLAN_DB=$(FIELD_RESULTS)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory signoff-lane || status=1; \
 	$(MAKE) --no-print-directory signoff-top || status=1; \
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
@@ -296,7 +399,16 @@ signoff: field-change
 # RELEASE=spares takes the spare base, RELEASE=1.1 the link stall change and
 # RELEASE=1.0 the timing rounds' layout, each with its run and RTL.
 RELEASE ?= 1.2
-ifeq ($(RELEASE),1.2)
+RELEASE_AREA := $(TOP_RESULTS)/cell_area.txt
+ifeq ($(RELEASE),2.0)
+RELEASE_BUILD := r2-gds
+RELEASE_RESULTS := $(R2_FINAL)
+RELEASE_CHAINS := $(R2_RESULTS)/scan_chains.txt
+RELEASE_RTL := $(R2_SOURCES)/rtl
+RELEASE_RUN := $(TOP)_r2
+RELEASE_SIGNOFF_TARGET := signoff-r2
+RELEASE_AREA := $(R2_RESULTS)/cell_area.txt
+else ifeq ($(RELEASE),1.2)
 RELEASE_BUILD := field-change
 RELEASE_RESULTS := $(FIELD_RESULTS)
 RELEASE_CHAINS := $(FIELD_RESULTS)/scan_chains.txt
@@ -325,9 +437,10 @@ RELEASE_RTL := $(CHANGE_SOURCES)/rtl
 RELEASE_RUN := $(TOP)_eco
 RELEASE_SIGNOFF_TARGET := signoff-eco
 else
-$(error RELEASE is 1.0, 1.1, spares or 1.2, not $(RELEASE))
+$(error RELEASE is 1.0, 1.1, spares, 1.2 or 2.0, not $(RELEASE))
 endif
 RELEASE_SIGNOFF := $(abspath $(SIGNOFF_OUT)/$(RELEASE_RUN))
+RELEASE_CONFIG := $(RELEASE_RUN)
 
 # The project's own checks of what the sign-off command does not measure,
 # on the release's final layout and its sign-off run's files
@@ -341,6 +454,7 @@ own-checks:
 	$(MAKE) --no-print-directory em-check CHIP_SIGNOFF=$(RELEASE_SIGNOFF) || status=1; \
 	$(MAKE) --no-print-directory flat-timing CHIP_SIGNOFF=$(RELEASE_SIGNOFF) CHIP_RESULTS=$(RELEASE_RESULTS) || status=1; \
 	$(MAKE) --no-print-directory floorplan-record || status=1; \
+	$(MAKE) --no-print-directory overflow-check || status=1; \
 	exit $$status
 
 # Floorplan, scan and shift checks of the release's layout
@@ -352,10 +466,10 @@ scan-checks:
 	exit $$status
 
 # Floorplan and scan targets
-FLOORPLAN_DB ?= $(TOP_RESULTS)/3_place.odb
+FLOORPLAN_DB ?= $(if $(filter 2.0,$(RELEASE)),$(R2_RESULTS),$(TOP_RESULTS))/3_place.odb
 floorplan-check:
-	FLOORPLAN_DB=$(FLOORPLAN_DB) \
-	TOP_AREA_FILE=$(TOP_RESULTS)/cell_area.txt \
+	FLOORPLAN_DB=$(FLOORPLAN_DB) FLOORPLAN_CONFIG=$(RELEASE_CONFIG) \
+	TOP_AREA_FILE=$(RELEASE_AREA) \
 	LANE_AREA_FILE=$(LANE_RESULTS)/cell_area.txt \
 	SCAN_BLOCK_LENGTH=$$(awk '/^chain/ {print $$4}' $(LANE_RESULTS)/scan_chains.txt) \
 	$(OPENROAD_EXE) -exit -no_splash scripts/check_floorplan.tcl
@@ -367,10 +481,12 @@ floorplan-check:
 # none), CHIP_CHAINS for the chip's chain report, CHIP_RTL for the RTL folder,
 # CHIP_SIGNOFF for the chip's sign-off run and CHIP_RESULTS for its flow
 # results. own-checks gives them the release's files.
-.PHONY: reset-xcheck scan-shift latency-netlist em-check
+.PHONY: reset-xcheck scan-shift latency-netlist em-check overflow-check
 
+# Release 2.0's sources bring their own models of the tie cells that they
+# instantiate, which the simulator reads besides the checkout's models.
 reset-xcheck:
-	XCHECK_RTL=$(CHIP_RTL) tests/reset_xcheck/run.sh
+	XCHECK_RTL=$(CHIP_RTL) tests/reset_xcheck/run.sh $(wildcard $(CHIP_RTL)/../tb/cells/sg13g2_tie*.v)
 
 scan-shift:
 	FLOW_DIR=$(BUILD_DIR) CHIP_NETLIST=$(CHIP_NETLIST) LANE_NETLIST=$(LANE_NETLIST) CHIP_CHAINS=$(CHIP_CHAINS) \
@@ -378,6 +494,10 @@ scan-shift:
 
 latency-netlist:
 	FLOW_DIR=$(BUILD_DIR) CHIP_NETLIST=$(CHIP_NETLIST) LANE_NETLIST=$(LANE_NETLIST) tests/latency/run_netlist.sh
+
+# Global route overflow of the release's layout, from the router's log
+overflow-check:
+	FLOW_DIR=$(BUILD_DIR) OVERFLOW_CONFIG=$(RELEASE_CONFIG) tools/route_overflow.sh
 
 em-check:
 	tests/em_check/run.sh
@@ -400,7 +520,7 @@ flat-timing:
 # layout, with the bank read latency measured in RTL and on the routed netlist.
 RECORD_DEF ?= $(RELEASE_RESULTS)/6_final.def
 floorplan-record:
-	FLOW_DIR=$(BUILD_DIR) RECORD_DEF=$(RECORD_DEF) CHIP_NETLIST=$(CHIP_NETLIST) LANE_NETLIST=$(LANE_NETLIST) \
+	FLOW_DIR=$(BUILD_DIR) RECORD_CONFIG=$(RELEASE_CONFIG) RECORD_DEF=$(RECORD_DEF) CHIP_NETLIST=$(CHIP_NETLIST) LANE_NETLIST=$(LANE_NETLIST) \
 	  scripts/floorplan_record.sh
 
 # Continuous integration
@@ -408,30 +528,44 @@ floorplan-record:
 # own constraints and the slow corner's Liberty, both as the flow sets them.
 .PHONY: check-placed equiv early ci
 
+# $(1) flow call, $(2) results folder
 define check_placed
-settings=$$($(call run_flow,$(1)) print-SDC_FILE print-SLOW_LIB_FILES); \
-PLACED_DB=$(call flow_results,$(1))/3_place.odb \
+settings=$$($(1) print-SDC_FILE print-SLOW_LIB_FILES); \
+PLACED_DB=$(2)/3_place.odb \
 PLACED_SDC=$$(echo "$$settings" | sed -n 's/^SDC_FILE: //p') \
 PLACED_LIBS="$$(echo "$$settings" | sed -n 's/^SLOW_LIB_FILES: //p')" \
 $(OPENROAD_EXE) -exit -no_splash scripts/check_placed.tcl
 endef
 
+# The lane and release 2.0's chip, the main partition, or with
+# CHIP=1.0 the release 1.0 chip
+CHIP ?= 2.0
+ifeq ($(CHIP),1.0)
+CHIP_FLOW = $(call run_flow,$(TOP))
+CHIP_PLACED := $(TOP_RESULTS)
+CHIP_CONFIG := $(TOP)
+else
+CHIP_FLOW = $(run_r2)
+CHIP_PLACED := $(R2_RESULTS)
+CHIP_CONFIG := $(TOP)_r2
+endif
+
 check-placed:
 	@status=0; \
-	$(call check_placed,$(LANE)) || status=1; \
-	$(call check_placed,$(TOP)) || status=1; \
+	$(call check_placed,$(call run_flow,$(LANE)),$(LANE_RESULTS)) || status=1; \
+	$(call check_placed,$(CHIP_FLOW),$(CHIP_PLACED)) || status=1; \
 	exit $$status
 
 equiv:
 	status=0; \
 	tools/equiv.sh $(LANE) || status=1; \
-	tools/equiv.sh $(TOP) || status=1; \
+	tools/equiv.sh $(CHIP_CONFIG) || status=1; \
 	exit $$status
 
 early:
 	status=0; \
 	signoff run signoff/$(LANE).toml -j $(NUM_CORES) --early $(LANE_RESULTS)/3_place.def --out $(SIGNOFF_OUT)/early_$(LANE) || status=1; \
-	signoff run signoff/$(TOP).toml -j $(NUM_CORES) --early $(TOP_RESULTS)/3_place.def --out $(SIGNOFF_OUT)/early_$(TOP) || status=1; \
+	signoff run signoff/$(CHIP_CONFIG).toml -j $(NUM_CORES) --early $(CHIP_PLACED)/3_place.def --out $(SIGNOFF_OUT)/early_$(CHIP_CONFIG) || status=1; \
 	exit $$status
 
 ci:
@@ -446,6 +580,18 @@ picture:
 	PICTURE_LEFS="$(PICTURE_LEFS)" \
 	PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=$(abspath $(PICTURE_PNG)) PICTURE_PIXELS=480 \
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash scripts/layout_picture.tcl
+
+# Congestion map of release 2.0's global route
+# The map is drawn from the route guides that the global route stage
+# leaves, over the placed design's outline and macros. CONGESTION_SPOTS
+# takes --spot X Y pairs in microns to circle.
+CONGESTION_PNG ?= runs/r2_congestion.png
+CONGESTION_SPOTS ?=
+SRAM_LEFS := $(foreach sram,RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(sram).lef)
+.PHONY: r2-congestion-map
+r2-congestion-map:
+	python3 scripts/congestion_map.py $(R2_RESULTS)/route.guide $(R2_RESULTS)/3_place.def $(CONGESTION_PNG) \
+	  $(foreach lef,$(SRAM_LEFS) $(LANE_RESULTS)/$(LANE).lef,--lef $(lef)) $(CONGESTION_SPOTS)
 
 # Picture of the link stall change
 # doc/link_stall_eco.png is written by this target from the change's final
