@@ -855,7 +855,7 @@ if { [dict exists $field_values $configuration] } {
   set field_faults {}
   set field_value 0
   for { set bit 0 } { $bit < 8 } { incr bit } {
-    set name "u_output_framer.u_release_field.gen_bit\[$bit\].u_tie"
+    set name "u_output_framer.u_release_field.gen_bit\[$bit\].gen_tie.u_tie"
     set tie [$block findInst [string map {\[ \\\[ \] \\\]} $name]]
     if { $tie eq "NULL" } {
       set tie [$block findInst $name]
