@@ -326,20 +326,24 @@ r2-route: r2-place $(R2_ROUTE_STAGES)
 # Timing rounds on the routed release 2.0 chip
 # The same two rounds as release 1.0's, in a flow variant of their own: one
 # with the layout constraints, one in scan shift for the test inputs' hold.
-# The final report and the GDS with seal ring and fill follow as for
-# release 1.x.
+# A third round gives the link outputs' repair cells their drive. The final
+# report and the GDS with seal ring and fill follow as for release 1.x.
 R2_FINAL := $(BUILD_DIR)/$(TOP)/results/ihp-sg13g2/$(TOP)/r2_eco
 run_r2_eco = $(call run_flow,$(TOP)) DESIGN_CONFIG=$(abspath $(R2_CONFIG)) FLOW_VARIANT=r2_eco \
 	SYNTH_NETLIST_FILES=$(R2_NETLIST) run RUN_SCRIPT=$(abspath $(SCRIPTS)/eco.tcl)
 .PHONY: r2-eco
 
 r2-eco: r2-route
-	rm -f $(R2_FINAL)/6_0_eco.odb $(R2_FINAL)/6_1_fill.odb
+	rm -f $(R2_FINAL)/6_0_eco.odb $(R2_FINAL)/6_0_eco_shift.odb $(R2_FINAL)/6_1_fill.odb
 	$(run_r2_eco) RUN_LOG_NAME_STEM=6_0_eco ECO_OUT=6_0_eco ECO_REPAIR=all \
 	  ECO_DB=$(R2_RESULTS)/6_final.odb ECO_SDC=$(R2_RESULTS)/6_1_fill.sdc
 	test -f $(R2_FINAL)/6_0_eco.odb
-	$(run_r2_eco) RUN_LOG_NAME_STEM=6_0_eco_shift ECO_OUT=6_1_fill ECO_REPAIR=hold \
+	$(run_r2_eco) RUN_LOG_NAME_STEM=6_0_eco_shift ECO_OUT=6_0_eco_shift ECO_REPAIR=hold \
 	  ECO_DB=$(R2_FINAL)/6_0_eco.odb ECO_SDC=$(abspath constraints/$(TOP)_shift.sdc)
+	test -f $(R2_FINAL)/6_0_eco_shift.odb
+	$(call run_flow,$(TOP)) DESIGN_CONFIG=$(abspath $(R2_CONFIG)) FLOW_VARIANT=r2_eco \
+	  SYNTH_NETLIST_FILES=$(R2_NETLIST) run RUN_SCRIPT=$(abspath $(R2_SCRIPTS)/eco_link.tcl) \
+	  RUN_LOG_NAME_STEM=6_0_eco_link ECO_OUT=6_1_fill ECO_DB=$(R2_FINAL)/6_0_eco_shift.odb ECO_SDC=$(R2_FINAL)/6_0_eco.sdc
 	test -f $(R2_FINAL)/6_1_fill.odb
 	cp $(R2_FINAL)/6_0_eco.sdc $(R2_FINAL)/6_1_fill.sdc
 	cp $(R2_FINAL)/6_1_fill.sdc $(R2_FINAL)/6_final.sdc
