@@ -5,8 +5,9 @@ Each finding below comes from a reading of the plan against the requirements
 and was shown with a concrete case, and the specification was corrected as
 stated. A second reading of the plan added cases S1 to S6, and a reading of
 the specification against the frozen RTL added S7 and S8, and the review of
-the release 1.1 change added E1 to E5, and the review of release 1.2 added
-E6 to E10. The last column names the bench run,
+the release 1.1 change added E1 to E5, the review of release 1.2 added
+E6 to E10, and the review of release 2.0, a derivative die in the outline of
+the 52% starting utilization, added W1 to W5. The last column names the bench run,
 model test or flow check that covers the
 case; the bench runs are listed in the testbench guide, the model tests in the
 model's guide.
@@ -285,3 +286,66 @@ model's guide.
        cells moved, removed and resized at zero.
      - ``[frozen]`` and the goals in the sign-off run of
        ``eudialyte_spares``
+   * - W1
+     - At release 1.x's rules the north row (west strip, level-2 store,
+       passage, both lanes and their channel, halo and keep-out) needs
+       1,831 um, while the 52% outline gives a core of 1,826.40 um, so the
+       sizing would grow the core back to a 2,560 um die, over the die's
+       goal and under the utilization band. Narrowing the passage or the
+       lane channel would take tracks from the places where release 1.x
+       overflowed.
+     - serious
+     - The north row is planned again with the sizing script alone. The
+       passage has no rows and no strap via stacks, and the lane channel,
+       its mouth and the crossbar gap keep one column of stacks a net at
+       each edge. Both keep the widths their wires need, and the lane
+       channel takes the whole gcells left over. Three arrangements are
+       recorded, and the chosen one, its binding rule and its figures stand
+       in the specification's release 2.0 floorplan.
+     - ``make r2-size`` on the release 2.0 netlist, the floorplan check's
+       utilization band and the die goal in the sign-off run of
+       ``eudialyte_r2``
+   * - W2
+     - The floorplan's tie fanout repair replaces every tie cell by new ones
+       under generated names, so the release field's eight ties would be
+       gone by name before the layout places them and a metal revision
+       looks for them.
+     - serious
+     - The ties and their nets are held before the repair runs, and the
+       floorplan check fails unless all eight exist by name, each a tie
+       cell with one load, giving 0x20.
+     - the floorplan check on release 2.0, and on a copy of its database
+       with one tie removed, where it fails
+   * - W3
+     - Release 2.0's floorplan rules in the shared hooks would rebuild
+       release 1.0's layout under 2.0's rules, and a run of 2.0 alone would
+       never show it.
+     - serious
+     - Release 2.0's settings and hooks are files of their own (its flow
+       configuration and its hook folder), which source the shared hooks
+       unchanged, so every release 1.x flow input stays as it was.
+       ``make signoff`` keeps every configuration, release 2.0 first.
+     - the record check of the 1.x configurations in a recorded run of
+       ``make signoff``
+   * - W4
+     - One unkeyed pending row for the starting utilization or the global
+       route overflow would hold a miss open for whichever layout is
+       checked, or fail a check that passes.
+     - serious
+     - The project's own pending rows are keyed by configuration, and each
+       check reads only the rows of the layout it is given.
+     - the floorplan check on release 2.0 given a 1.x row, and on release
+       1.2 given a 2.0 row, where each fails
+   * - W5
+     - Only the request stage from the crossbar register to the station was
+       measured, so a reader capture register far from a bank would go
+       unseen. In release 1.2 the reader's buffer sits west of the west
+       bank column, and every bank's return stage is 1,255 to 2,230 um long,
+       with bank 4's request stage at 826 um.
+     - minor
+     - The crossbar's request registers and the reader's capture registers
+       stand in a region across the crossbar gap at the bank columns'
+       middle, and the floorplan record measures both stages of every bank.
+       The 1.x stages over 800 um stand in the pending rows of those
+       configurations.
+     - the floorplan record of release 2.0 and of release 1.2
