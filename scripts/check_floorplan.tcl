@@ -430,8 +430,10 @@ dict for {x column} $columns {
 }
 
 # Bank read stage
-# The wire stage runs from the crossbar's registers to each station's
-# registers, taken at their centres.
+# The wire stage runs from the crossbar's request registers to each
+# station's registers, taken at their centres. The crossbar's write queues
+# feed the request registers and stand nearer the lanes, so they do not
+# count.
 proc register_centre { pattern } {
   set sum_x 0.0
   set sum_y 0.0
@@ -450,7 +452,7 @@ proc register_centre { pattern } {
   return [list [expr { $sum_x / $count }] [expr { $sum_y / $count }]]
 }
 set bank_boxes [lmap entry $banks {[lindex $entry 1] getBBox}]
-set crossbar [register_centre {^u_bank_crossbar\.}]
+set crossbar [register_centre {^u_bank_crossbar\.bank_req_}]
 set stage_faults {}
 set farthest 0.0
 set farthest_pin 0.0
