@@ -853,6 +853,97 @@ follows, and Metal2 to Metal5 pieces go between the wires wherever a tile
 stays short of its density. No fill goes inside an SRAM, a pad or a lane
 beyond the kit's own metal fill over them.
 
+Release 2.0 floorplan
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 is a derivative die with the same topology, pad order and sides,
+in the outline that the 52% starting utilization gives. The count takes
+every standard cell of both levels from the netlists before scan, the eight
+release field ties among them, the SRAMs and the spare clusters that the
+layout adds, over the core less the keep-out. The sizing script plans the
+spares from 2% of the top's logic cells.
+
+.. list-table:: Release 2.0 outline
+   :header-rows: 1
+   :widths: 40 60
+
+   * - item
+     - figure
+   * - standard cells, top (30,549 logic cells and their ties)
+     - 559,889 um2
+   * - standard cells, four lanes
+     - 195,890 um2
+   * - SRAMs
+     - 938,899 um2
+   * - spares as planned (34 clusters, 610 cells)
+     - 7,161 um2
+   * - core
+     - 1,826.40 x 1,825.74 um, the nearest whole sites and rows
+   * - die
+     - 2,553 um square (6,517,809 um2)
+   * - starting utilization
+     - 52.01% as planned, 52.02% with the 627 spare cells in 35 clusters
+       that the layout places
+
+The north row binds the core. West to east it holds the west strip, a
+level-2 store, the passage, both lane columns and their channel, the lanes'
+halo and the keep-out, and it must fit the core's width. At release 1.x's
+rules it needs 1,831 um, which grows the core by two rows to a 2,560 um die,
+over the die's goal. Release 2.0 therefore gives the channels of the north
+row their tracks back from the supply grid.
+
+- The passage has no rows. Its wires need 83.52 um, and no strap joins a rail
+  there.
+- In the lane channel, in its mouth under the lanes' halos and in the
+  crossbar gap, each supply net keeps one column of via stacks at each edge,
+  which feeds the rails of those short rows from both ends. The other strap
+  columns pass over without a stack. The lane channel is sized with those
+  four columns, and takes the whole gcells that the north row leaves over.
+- The bank channels' rails run on through the gap into both bank columns and
+  are fed there.
+
+.. list-table:: Release 2.0 north row
+   :header-rows: 1
+   :widths: 40 60
+
+   * - part
+     - width (um)
+   * - west strip
+     - 38.88
+   * - level-2 store
+     - 596.48
+   * - passage (208 wires, no rows)
+     - 83.68
+   * - lane
+     - 278.49
+   * - lane channel (696 wires, four stack columns, one gcell over)
+     - 290.31
+   * - lane
+     - 278.49
+   * - halo
+     - 10.00
+   * - keep-out
+     - 250.00
+   * - sum, of a core width of 1,826.40
+     - 1,826.32
+
+The crossbar gap under the lane channel is 310.56 um wide and the east strip
+111.36 um. The crossbar's request registers and the reader's capture
+registers stand in a region across the gap at the height of the bank
+columns' middle, so that each bank's request stage and return stage stay
+within one wire stage of 0.8 mm. The registers that drive the lanes' inputs
+stand in a region in the lower half of the lane channel, and a band of eight
+rows at the channel's entry holds no cell during placement, so that wires
+coming in under the lanes have room to turn into the channel. The gap
+beside the banks, the mouth and the lane channel take the channel density.
+
+Spare clusters are part of the base layers. They are placed after global
+placement on a square grid from the framer's word stage, with the richer
+cluster at the word stage, and are legalized with the design before the
+clock tree. Decaps go in after them. Each of the release field's eight ties
+stands beside a spare tie of the other value from the word stage's cluster,
+so that a metal revision turns a bit by moving one connection.
+
 Timing budgets
 --------------
 
