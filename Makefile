@@ -381,14 +381,20 @@ signoff-metal:
 signoff-r2:
 	signoff run signoff/$(TOP)_r2.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/$(TOP)_r2
 
-# The chips' runs go one after the other. Side by side, with a CI run
-# beside them, they went past the machine's 47 GB, and the kernel stopped
-# one of them. The scan checks also run on the spare base, whose spare
-# flip-flops stand outside the chains.
-signoff: field-change
+# Release 2.0, the main partition, is built and signed off first, then
+# every release 1.x configuration as before. The chips' runs go one after
+# the other. Side by side, with a CI run beside them, they went past the
+# machine's 47 GB, and the kernel stopped one of them. The scan checks also
+# run on the spare base, whose spare flip-flops stand outside the chains.
+signoff:
+	$(MAKE) --no-print-directory r2-gds
+	$(MAKE) --no-print-directory field-change
 	status=0; \
-	$(MAKE) --no-print-directory floorplan-check RELEASE=1.2 FLOORPLAN_DB=$(FIELD_RESULTS)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory floorplan-check RELEASE=2.0 FLOORPLAN_DB=$(R2_FINAL)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory signoff-lane || status=1; \
+	$(MAKE) --no-print-directory signoff-r2 || status=1; \
+	$(MAKE) --no-print-directory own-checks RELEASE=2.0 || status=1; \
+	$(MAKE) --no-print-directory floorplan-check RELEASE=1.2 FLOORPLAN_DB=$(FIELD_RESULTS)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory signoff-top || status=1; \
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	$(MAKE) --no-print-directory signoff-spares || status=1; \
@@ -398,11 +404,12 @@ signoff: field-change
 	exit $$status
 
 # Chip of the own checks, the views and the pages
-# RELEASE=1.2, the default, takes the chip after the metal-only change: its
-# layout and chain report, its sign-off run and the release 1.2 RTL.
-# RELEASE=spares takes the spare base, RELEASE=1.1 the link stall change and
-# RELEASE=1.0 the timing rounds' layout, each with its run and RTL.
-RELEASE ?= 1.2
+# RELEASE=2.0, the default, takes the derivative die: its layout after the
+# timing rounds, its chain report, its sign-off run and the release 2.0 RTL.
+# RELEASE=1.2 takes the chip after the metal-only change, RELEASE=spares the
+# spare base, RELEASE=1.1 the link stall change and RELEASE=1.0 the timing
+# rounds' layout, each with its run and RTL.
+RELEASE ?= 2.0
 RELEASE_AREA := $(TOP_RESULTS)/cell_area.txt
 ifeq ($(RELEASE),2.0)
 RELEASE_BUILD := r2-gds
@@ -520,11 +527,13 @@ flat-timing:
 	  FLAT_CHIP_RUN=$(CHIP_SIGNOFF) FLAT_CHIP_RESULTS=$(CHIP_RESULTS) scripts/flat_timing.sh
 
 # Floorplan record
-# doc/floorplan_record.rst is written by this target from the release's final
+# doc/floorplan_record.rst is written by this target from release 2.0's final
+# layout, and doc/floorplan_record_1.2.rst and the like from a release 1.x
 # layout, with the bank read latency measured in RTL and on the routed netlist.
 RECORD_DEF ?= $(RELEASE_RESULTS)/6_final.def
+RECORD_PAGE ?= doc/floorplan_record$(if $(filter 2.0,$(RELEASE)),,_$(RELEASE)).rst
 floorplan-record:
-	FLOW_DIR=$(BUILD_DIR) RECORD_CONFIG=$(RELEASE_CONFIG) RECORD_DEF=$(RECORD_DEF) CHIP_NETLIST=$(CHIP_NETLIST) LANE_NETLIST=$(LANE_NETLIST) \
+	FLOW_DIR=$(BUILD_DIR) RECORD_CONFIG=$(RELEASE_CONFIG) RECORD_DEF=$(RECORD_DEF) RECORD_PAGE=$(abspath $(RECORD_PAGE)) CHIP_NETLIST=$(CHIP_NETLIST) LANE_NETLIST=$(LANE_NETLIST) \
 	  scripts/floorplan_record.sh
 
 # Continuous integration
@@ -576,9 +585,10 @@ ci:
 	$(if $(filter command line,$(origin NUM_CORES)),NUM_CORES=$(NUM_CORES)) .ci/run
 
 # Layout picture of the README
-# doc/eudialyte.png is written by this target from the release's final layout.
+# doc/eudialyte_r2.png is written by this target from release 2.0's final
+# layout, and doc/eudialyte.png with RELEASE=1.2 from release 1.2's.
 PICTURE_DEF ?= $(RELEASE_RESULTS)/6_final.def
-PICTURE_PNG ?= doc/eudialyte.png
+PICTURE_PNG ?= doc/eudialyte$(if $(filter 2.0,$(RELEASE)),_r2).png
 PICTURE_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_io.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef $(LANE_RESULTS)/coder_lane.lef
 picture:
 	PICTURE_LEFS="$(PICTURE_LEFS)" \
@@ -626,8 +636,8 @@ release-pictures:
 # The chip's GDS, abstract, timing views, netlist and constraints by mode,
 # the lane's views, the sign-off run's parasitics and the pad list, each read
 # back once written. handoff-views collects them from the release's finished
-# layout and its sign-off run without touching either, the changed chip unless
-# RELEASE=1.0 is given.
+# layout and its sign-off run without touching either, release 2.0's unless
+# RELEASE names another.
 HANDOFF := build/handoff
 PAD_PAGE ?= doc/pads.rst
 HANDOFF_CORNERS := slow typ fast
