@@ -7,50 +7,6 @@ proc is_register { inst } {
   return [regexp {^sg13g2_(s?df|dl)} [[$inst getMaster] getName]]
 }
 
-proc driver_iterm { net } {
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } {
-      return $iterm
-    }
-  }
-  return "NULL"
-}
-
-# Registers that drive the lanes' inputs
-# A driver behind buffers or inverters counts through them, and those
-# count with it, so that no wire leaves the channel and comes back.
-proc lane_input_drivers { block } {
-  set drivers [dict create]
-  foreach lane [dict get [plan_macros $block] lanes] {
-    foreach iterm [$lane getITerms] {
-      if { ![$iterm isInputSignal] || [$iterm getSigType] in {POWER GROUND CLOCK} } {
-        continue
-      }
-      set net [$iterm getNet]
-      set chain {}
-      for { set depth 0 } { $net ne "NULL" && $depth < 4 } { incr depth } {
-        set driver [driver_iterm $net]
-        if { $driver eq "NULL" } {
-          break
-        }
-        set inst [$driver getInst]
-        if { [is_register $inst] } {
-          foreach cell [linsert $chain 0 $inst] {
-            dict set drivers [$cell getName] $cell
-          }
-          break
-        }
-        if { ![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]] } {
-          break
-        }
-        lappend chain $inst
-        set net [[$inst findITerm A] getNet]
-      }
-    }
-  }
-  return [dict values $drivers]
-}
-
 # Group of registers in a box
 # The group's region binds the legalizer, and the clamp after global
 # placement brings in any member that global placement left outside.
@@ -113,31 +69,6 @@ proc place_read_stages { } {
   }
 }
 
-# Lane input drivers in the lane channel
-# They sit in the channel's lower half, above its mouth, so that their wires
-# reach the pins that face the channel without turning round a lane's
-# corner, and the mouth stays free for the wires from the dispatcher.
-proc place_lane_drivers { } {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set boxes [macro_boxes $block]
-  set halo [expr { round([plan_rule halo] * $dbu) }]
-  set x1 [expr { [[dict get $boxes lane0] xMax] + $halo }]
-  set x2 [expr { [[dict get $boxes lane1] xMin] - $halo }]
-  set lanes_y [[dict get $boxes lane0] yMin]
-  set lane_height [[dict get $boxes lane0] getDY]
-  set members [lane_input_drivers $block]
-  make_region $block lane_drivers [list $x1 $lanes_y $x2 [expr { $lanes_y + $lane_height / 2 }]] $members
-
-  # Cap the density in the lane channel
-  # Each half of the channel carries its lane column's wires, which take
-  # nearly all the tracks that its width gives, so the channel takes the
-  # channel density and other logic stays out of its rows.
-  set region [list [um $block $x1] [um $block $lanes_y] [um $block $x2] [um $block [[$block getCoreArea] yMax]]]
-  create_blockage -region $region -max_density $::channel_density
-  puts [format "Placement: lane channel %.2f %.2f %.2f %.2f at %d%%" {*}$region $::channel_density]
-}
-
 # Cap the density in the lane channel's mouth
 # The mouth under the lanes is a channel for the lanes' input wires, so it
 # takes the channel density, as the channels between facing SRAMs do.
@@ -165,5 +96,4 @@ proc limit_mouth { } {
 }
 
 place_read_stages
-place_lane_drivers
 limit_mouth

@@ -318,6 +318,64 @@ proc hold_spares { block } {
   }
 }
 
+# Keep each synchronizer's first stage off a lockup latch
+# Where a chain changes clock right after a synchronizer's first stage,
+# that stage would drive the lockup latch besides its second stage, which
+# the crossing rules forbid. The stage then trades places in the chain with
+# the flip-flop ahead of it, of its own clock, which then feeds the latch.
+proc scan_driver { iterm } {
+  set net [$iterm getNet]
+  if { $net eq "NULL" } {
+    return "NULL"
+  }
+  foreach other [$net getITerms] {
+    if { [$other isOutputSignal] } {
+      return $other
+    }
+  }
+  return "NULL"
+}
+
+proc move_first_stages_off_lockups { } {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach latch [$block getInsts] {
+    if { ![string match scan_lockup_* [$latch getName]] || ![string match sg13g2_dl* [[$latch getMaster] getName]] } {
+      continue
+    }
+    set latch_d [$latch findITerm D]
+    set driver [scan_driver $latch_d]
+    if { $driver eq "NULL" } {
+      continue
+    }
+    set stage [$driver getInst]
+    if { ![string match *stage1* [$stage getName]] } {
+      continue
+    }
+    if { [$stage findITerm SCD] eq "NULL" } {
+      utl::error FLW 55 "Scan: [$latch getName] takes its data from [$stage getName], [[$stage getMaster] getName], which has no scan input"
+    }
+    set ahead_q [scan_driver [$stage findITerm SCD]]
+    set ahead [expr { $ahead_q eq "NULL" ? "NULL" : [$ahead_q getInst] }]
+    if { $ahead eq "NULL" || ![regexp {^sg13g2_sdf} [[$ahead getMaster] getName]] || [string match *stage1* [$ahead getName]] } {
+      utl::error FLW 54 "Scan: [$stage getName] feeds [$latch getName] and has no flip-flop of its own ahead of it to trade with"
+    }
+    set before [[$ahead findITerm SCD] getNet]
+    set stage_net [[$stage findITerm Q] getNet]
+    set ahead_net [$ahead_q getNet]
+    foreach iterm [list [$ahead findITerm SCD] [$stage findITerm SCD] $latch_d] {
+      $iterm disconnect
+    }
+    [$stage findITerm SCD] connect $before
+    [$ahead findITerm SCD] connect $stage_net
+    $latch_d connect $ahead_net
+    puts "Scan: [$stage getName] trades places with [$ahead getName] ahead of [$latch getName]"
+    incr moved
+  }
+  puts "Scan: $moved first stages moved off lockup latches"
+}
+
+move_first_stages_off_lockups
 clamp_regions
 place_spares
 global_connect
