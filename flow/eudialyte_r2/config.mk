@@ -15,8 +15,10 @@ export VERILOG_FILES = $(R2_RTL)/lane_table.sv \
 export SYNTH_KEEP_CELLS = sg13g2_IOPad* sg13g2_tiehi sg13g2_tielo
 
 # Floorplan
-# The core comes from the 52% starting utilization on this netlist.
-export CHIP_CORE_SIDE =
+# The core came from the 52% starting utilization on this netlist, a side of
+# 1,826.40 um on the sites and 483 rows, and keeps that side from the first
+# full layout on; the plan checks that the stack still fits.
+export CHIP_CORE_SIDE = 1826.40
 export PRE_FLOORPLAN_TCL = $(R2_SCRIPTS)/size.tcl
 export FOOTPRINT_TCL = $(R2_SCRIPTS)/pad_ring.tcl
 export MACRO_PLACEMENT_TCL = $(R2_SCRIPTS)/macros.tcl
