@@ -171,3 +171,43 @@ something.
      - 0
      - 759,635
      - ECO 2
+   * - r2-1
+     - eudialyte (release 2.0)
+     - sizing alone, three arrangements of the north row
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 559,889 (netlist)
+     - Release 2.0, run 1
+   * - r2-2
+     - eudialyte (release 2.0)
+     - detailed placement with the read stages' region and the spares
+     - +0.842
+     - 0
+     - -0.235
+     - not routed
+     - not routed
+     - 713,498
+     - Release 2.0, run 2
+   * - r2-3
+     - eudialyte (release 2.0)
+     - global route, trials and the final layout
+     - not timed
+     - not timed
+     - not timed
+     - 0 at the first and last route (1 edge between, after repair_timing)
+     - not routed
+     - as r2-2
+     - Release 2.0, run 3
+   * - r2-4
+     - eudialyte (release 2.0)
+     - clock tree, routing and three timing rounds, sign-off timing
+     - +0.352 (func)
+     - 0
+     - +0.118
+     - as r2-3
+     - 0
+     - see Release 2.0, run 5
+     - Release 2.0, run 4
