@@ -8,26 +8,76 @@ drive and test it, and to rebuild and check its views. The pins and their
 protocols are in the Eudialyte-LWE interface document, and the pads one by one
 in the Pad list.
 
-Figures on this page come from the layout runs of run record ECO 2, which
-built release 1.2 (commit a2b0719) from a clean checkout, and the read-back
-of the views built from them, and are named with that run. Release 1.2 is
-release 1.1's routed chip with 555 spare cells added in every layer and the
-release field of status word 12 wired from spares in metal alone, as the
-interface document describes. Release 1.1 added the link stall flag to
-release 1.0's routed chip by ECO. The pads, pins, outline and every release
-1.0 and 1.1 cell stand where release 1.0 and 1.1 put them. The spare cells
-are in the netlist, their inputs on tie cells and their outputs open, so
-that a later change can be made in metal alone.
+The chip delivered is release 2.0, a derivative die 2,553 um square with every
+layer new. It has release 1.2's function and the same pins, pad cells, pad
+order and sides, constraints and protocols. Status word 12 reads 0x20 in its
+release field, and each bit of the field comes from a tie cell of its own.
+Spare cells are part of the base layers, placed with the design before the
+clock tree, with their inputs on tie cells and their outputs open, so that a
+later change can be made in metal alone.
+
+Figures on this page come from the development sign-off run on release
+2.0's final layout, which ``make r2-gds`` built from commit 00ed7e7 (run
+record Release 2.0, run 5; a clean checkout of commit 0180ed5 rebuilt the
+same layout byte for byte), and from the read-back of the views built from
+that layout and run. That run is not a recorded run. The recorded
+run of ``make signoff`` from a clean checkout is still to be made for release
+2.0.
+
+Changes from release 1.2
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - item
+     - release 1.2
+     - release 2.0
+   * - die
+     - 2,567 x 2,567 um
+     - 2,553 x 2,553 um
+   * - core
+     - 1,837.44 x 1,840.86 um
+     - 1,826.40 x 1,825.74 um
+   * - pad pitch, west, east, south and north edge
+     - 105, 95, 91 and 143 um
+     - 104, 94, 90 and 142 um
+   * - bond pad centres
+     - 105 um inside the die's edge
+     - 105 um inside the die's edge, each at a new place
+   * - release field of status word 12
+     - 0x12, from spare tie cells wired in metal
+     - 0x20, from eight tie cells of its own
+   * - spare cells
+     - 555, added to the routed chip by a change in every layer
+     - 610 in 34 clusters, part of the base layers
+   * - scan chains
+     - 2,293 to 2,309 flip-flops
+     - 2,297 or 2,298 flip-flops
+
+Every bond pad moves, so take a bond diagram for release 2.0 from its own Pad
+list. The pads of the east and north edges move 14 um inwards with the edge,
+and along its edge a pad moves by up to 21 um. The pins, their pad cells and
+the timing required at the pins are those of release 1.2, so the board and its
+timing stay as they were. The chains are stitched again in release 2.0's
+layout, so generate test patterns from release 2.0's netlist.
+
+Releases 1.0, 1.1 and 1.2 stay as they were, on the 2,567 um die that the RTL
+freeze fixed. Their figures stand in their own run records from their
+recorded runs (Route 2 for release 1.0, ECO 1 for release 1.1 and ECO 2 for
+release 1.2, commit a2b0719), and ``make handoff`` builds their views with
+``RELEASE=1.0``, ``RELEASE=1.1`` or ``RELEASE=1.2``.
 
 Hand-off views
 --------------
 
-None of the views is kept in the repository. ``make handoff`` builds both
-levels from a clean checkout through the timing ECO round, the link stall
-change, the spare base and the release field, runs release 1.2's sign-off
-again when its parasitics are older than the final layout, writes the views
-below into ``build/handoff/`` and reads every one of them back. With
-``RELEASE=1.1``, ``RELEASE=spares`` or ``RELEASE=1.0`` the chip's views come
+None of the views is kept in the repository. ``make handoff`` builds the lane
+and release 2.0 from a clean checkout to GDS, through the three timing rounds,
+the seal ring and the fill, runs release 2.0's sign-off again when its
+parasitics are older than the final layout, writes the views below into
+``build/handoff/`` and reads every one of them back. With ``RELEASE=1.2``,
+``RELEASE=spares``, ``RELEASE=1.1`` or ``RELEASE=1.0`` the chip's views come
 from that layout and its sign-off run instead.
 
 .. list-table::
@@ -67,11 +117,14 @@ tighter than the constraints.
 
 The netlist holds every cell that has a signal pin, the antenna diodes and the
 supply pads included, and leaves out fill, decap and tap cells, the corner
-cells and the bond pads. Each constraint file stands alone. The files that a
-mode's constraints take in are copied into it. The abstract gives each signal
-pin as its bond pad's square on Metal5 and each supply pin as its bond pads'
-squares on TopMetal2. Every bond pad is the same 70 x 70 um square on each
-metal from Metal2 to TopMetal2.
+cells and the bond pads. It holds the 610 spare cells in clusters
+``spare_00`` to ``spare_33``, of which ``spare_04`` is the cluster of 49 cells
+at the framer's word stage. Bit N of the release field is the tie cell
+``u_output_framer.u_release_field.gen_bit[N].gen_tie.u_tie``. Each constraint
+file stands alone. The files that a mode's constraints take in are copied
+into it. The abstract gives each signal pin as its bond pad's square on
+Metal5 and each supply pin as its bond pads' squares on TopMetal2. Every bond
+pad is the same 70 x 70 um square on each metal from Metal2 to TopMetal2.
 
 Rebuilding and checking the views
 ---------------------------------
@@ -83,12 +136,12 @@ Rebuilding and checking the views
    * - command
      - what it does
    * - ``make handoff``
-     - the ECO round and both changes, release 1.2's sign-off if its
+     - the lane and release 2.0 to GDS, release 2.0's sign-off if its
        parasitics are older than the final layout, the views and their
        read-back
    * - ``make handoff-views``
-     - the views and their read-back from a finished change, without
-       touching the layout
+     - the views and their read-back from a finished layout and its sign-off
+       run, without touching either
    * - ``make handoff-check``
      - the read-back alone, on the views in ``HANDOFF``
    * - ``make pad-page``
@@ -96,9 +149,8 @@ Rebuilding and checking the views
        ``PAD_DEF``
 
 After ``make signoff``, run ``make handoff-views``, because ``make handoff``
-runs the ECO round and the changes again and with them the chip's sign-off.
-To build the views
-from a layout in another folder, give make its folders, as in
+runs the timing rounds again and with them the chip's sign-off. To build the
+views from a layout in another folder, give make its folders, as in
 ``make handoff-views BUILD_DIR=... SIGNOFF_OUT=... HANDOFF=...``.
 
 The read-back loads each view as you would. It compares the port names and
@@ -110,7 +162,9 @@ parasitics. It also reads the two abstracts on their own in a wrapper that
 joins every pin to a port, and times both. KLayout reads both GDS files and
 finds the top cell and the four lanes in the chip. Any fault stops make.
 
-On the views of run record ECO 2, the read-back printed the following.
+On the views of the development sign-off run (run record Release 2.0, run 5),
+the read-back printed the following and ended with ``PASS handoff-check: 10
+steps``.
 
 .. list-table::
    :header-rows: 1
@@ -123,18 +177,18 @@ On the views of run record ECO 2, the read-back printed the following.
        Liberty views, as in the netlists, supplies IOVDD, IOVSS, VDD and VSS
        at the chip and VDD and VSS at the lane
    * - chip netlist
-     - 41,089 cells, 4 of them lanes and 72 pad cells, 54 ports
+     - 41,192 cells, 4 of them lanes and 72 pad cells, 54 ports
    * - parasitics
-     - no loaded net unannotated at any corner, 452 port or unloaded nets
+     - no loaded net unannotated at any corner, 513 port or unloaded nets
        left out (the spare cells' open outputs among them), no name unknown
        to the netlist
    * - worst setup slack, functional mode
-     - +0.240 ns at slow, at ``pix_data[0]``, and +0.572 ns at typical and
-       +0.480 ns at fast, each at ``link_data[1]``
+     - +0.352 ns at slow, at ``pix_data[0]``, and +0.536 ns at typical and
+       +0.433 ns at fast, each at ``link_data[15]``
    * - worst hold slack, functional mode
-     - +0.364 ns at slow, +0.206 ns at typical, +0.116 ns at fast
+     - +0.359 ns at slow, +0.216 ns at typical, +0.118 ns at fast
    * - abstracts
-     - the chip 2,567 x 2,567 um with 58 pins, the lane 278.49 x 278.49 um
+     - the chip 2,553 x 2,553 um with 58 pins, the lane 278.49 x 278.49 um
        with 178 pins, every pin joined in the wrapper
    * - GDS
      - one top cell ``eudialyte`` of 291 cells spanning the die, with
@@ -170,10 +224,10 @@ four supplies are one net each across the ring, so every pad of a supply
 serves the whole die.
 
 Bond pads are 70 x 70 um with their centres 105 um inside the die's edge. The
-pad pitch is 105 um on the west edge, 95 um on the east edge, 91 um on the
-south edge and 143 um on the north edge. The Pad list gives each pad's number,
-side, order, cell, signal, direction, supply domain and bond pad centre, taken
-from the final layout.
+pad pitch is 104 um on the west edge, 94 um on the east edge, 90 um on the
+south edge and 142 um on the north edge. The Pad list gives each pad's
+number, side, order, cell, signal, direction, supply domain and bond pad
+centre, taken from release 2.0's final layout.
 
 Clocks
 ------
@@ -272,7 +326,7 @@ The link pads are ``sg13g2_IOPadOut30mA`` and the status and scan output pads
 2.1 pF at the slow corner, below the 10 pF board load, so the timing at 10 pF
 comes from the pads' delay tables, which reach that load.
 
-The read-back of run record ECO 2's views found these worst slacks in functional
+The read-back of release 2.0's views found these worst slacks in functional
 mode against the figures above, with the sign-off run's parasitics.
 
 .. list-table::
@@ -284,29 +338,29 @@ mode against the figures above, with the sign-off run's parasitics.
      - setup, fast
      - hold, fast
    * - pixel input
-     - +0.240 ns
-     - +2.682 ns
-     - +4.071 ns
-     - +1.682 ns
+     - +0.352 ns
+     - +3.608 ns
+     - +4.106 ns
+     - +2.063 ns
    * - link output
-     - +0.697 ns
-     - +0.834 ns
-     - +0.480 ns
-     - +2.054 ns
+     - +0.682 ns
+     - +0.889 ns
+     - +0.433 ns
+     - +2.071 ns
    * - status
-     - +3.016 ns
-     - +6.579 ns
-     - +8.137 ns
-     - +2.529 ns
+     - +3.500 ns
+     - +6.588 ns
+     - +8.295 ns
+     - +2.562 ns
    * - ``link_ready`` to its synchronizer, within one core period
-     - +3.030 ns
+     - +3.293 ns
      - not timed
-     - +6.384 ns
+     - +6.476 ns
      - not timed
    * - ``rst_n`` into the chip, within one core period
-     - +5.125 ns
+     - +5.776 ns
      - not timed
-     - +7.254 ns
+     - +7.504 ns
      - not timed
 
 The pixel input ``pix_data[0]`` is the chip's worst setup path at the slow
@@ -376,7 +430,7 @@ Hold ``test_mode`` high and ``rst_n`` high throughout shift and capture.
    * - ``rst_n``
      - high through shift and capture
 
-.. list-table:: Chains of run record ECO 2
+.. list-table:: Chains of release 2.0
    :header-rows: 1
 
    * - chain
@@ -384,55 +438,61 @@ Hold ``test_mode`` high and ``rst_n`` high throughout shift and capture.
      - lockup latches
      - from
    * - 0
-     - 2,294
-     - 8
+     - 2,297
+     - 7
      - ``scan_in[0]`` through lane 0, then the top
    * - 1
-     - 2,293
+     - 2,297
      - 1
      - ``scan_in[1]`` through lane 1, then the top
    * - 2
-     - 2,309
+     - 2,297
      - 1
      - ``scan_in[2]`` through lane 2, then the top
    * - 3
-     - 2,293
-     - 6
+     - 2,298
+     - 7
      - ``scan_in[3]`` through lane 3, then the top
 
 Chain i starts with lane i's own chain of 511 flip-flops, whose ``scan_in``
 is ``scan_in[i]`` itself, and goes on through the top's flip-flops to
 ``scan_out[i]``. A lockup latch (``sg13g2_dllrq_1``, transparent while its
 clock is low) sits wherever a chain passes from one clock tree to another, and
-adds no shift cycle. Release 1.1 put the link stall count's 16 flip-flops into
-chain 2 and its flag into chain 0. Release 1.2 changed no chain. Its 31 spare
-scan flip-flops stand outside the chains, with clock, scan enable, reset and
-data on tie cells, so they neither shift nor capture. The shift simulation of
-the routed netlists passed on all four chains at 50 MHz in run record ECO 2.
+adds no shift cycle. The chains hold all 7,145 flip-flops of the top and the
+511 of each lane. The 34 spare scan flip-flops stand outside the chains, with
+clock, scan enable, reset and data on tie cells, so they neither shift nor
+capture. The shift simulation of release 2.0's routed netlists passed on all
+four chains at 50 MHz, and sign-off timed the shift and capture modes with at
+worst +6.505 ns of setup slack at the slow corner and +0.118 ns of hold slack
+at the fast corner.
 
 The tester drives ``scan_in``, ``scan_en`` and the other inputs within 5 ns
 after the rising edge of ``core_clk`` and strobes the outputs from 15 ns after
 that edge up to the next rising edge. To load and unload the chains, shift
-2,309 cycles, the longest chain, with ``scan_en`` high. Clock gates take ``scan_en`` as their test
-enable, so every register shifts. To capture, drive ``scan_en`` low after the
-last shift edge, pulse ``core_clk`` once with every clock gate following its
-functional enable, then raise ``scan_en`` and shift the response out while the
-next pattern goes in.
+2,298 cycles, the longest chain, with ``scan_en`` high. Clock gates take
+``scan_en`` as their test enable, so every register shifts. To capture, drive
+``scan_en`` low after the last shift edge, pulse ``core_clk`` once with every
+clock gate following its functional enable, then raise ``scan_en`` and shift
+the response out while the next pattern goes in.
 
 Power
 -----
 
-In release 1.2's sign-off run of run record ECO 2, the workload (a 1,024 x
-24 frame of full-range noise at 80 Msps) took 121.6 mW, 58.4 mW of it in the
-pads. The spare cells add no power beyond their leakage, since none of them
-switches. That
-figure counts each lane at the activity of the lane's own bench, 3.49 mW a
-lane, which is an upper bound for a lane on the workload. The static IR drop on
-the core grid was 0.881% (10.6 mV) on VDD and 0.802% (9.6 mV) on VSS, with the
-real supply pads as the only sources, against a limit of 2.5%. Every supply
-segment stayed under its DC electromigration limit, at worst 0.434 of it on a
-TopMetal1 strap near the north-east of the ring. The coder lane's own sign-off
-run gave 3.49 mW on its bench, 0.042% of drop and at worst 0.061 of the
+In the development sign-off run (run record Release 2.0, run 5), the workload
+(a 1,024 x 24 frame of full-range noise at 80 Msps) took 117.3 mW at the
+typical corner, 54.4 mW of it in the pads, and 43.97 uJ over its 374.8 us. The
+spare cells add no power beyond their leakage, since none of them switches.
+That figure counts each lane at the activity of the lane's own bench, 3.49 mW
+a lane, which is an upper bound for a lane on the workload.
+
+The static IR drop on the core grid was 1.64% (19.7 mV) on VDD and 1.26%
+(15.1 mV) on VSS, with the real supply pads as the only sources, against a
+limit of 2.5%. Both peaks lie in the crossbar gap, near (1,512, 881) um, whose
+short rows the grid feeds from one column of via stacks at each edge of the
+gap. Every supply segment stayed under its DC electromigration limit, at worst
+0.678 of it on a Metal1 rail in the same place and 0.523 of it on a TopMetal1
+strap at the north-west of the ring. The coder lane's own sign-off run gave
+3.49 mW on its bench, 0.042% of drop and at worst 0.061 of the
 electromigration limit, on Metal1.
 
 Process monitor keep-out
@@ -445,10 +505,12 @@ TopMetal1 and TopMetal2 straps cross it.
 Open items
 ----------
 
-The chip is not signed off. Its recorded sign-off run of run record ECO 2
-gave SIGNOFF OPEN and its release run SIGNOFF FAIL, both on the mutant score
-alone, as at releases 1.0 and 1.1. The coder lane's runs gave SIGNOFF PASS at
-both. These items are open.
+Release 2.0 is not signed off. The development sign-off run (run record
+Release 2.0, run 5) gave SIGNOFF FAIL, with 29 checks passed, DRC clean with
+the seal ring and fill, and LVS matched. Its record check failed, because no
+recorded figures of release 2.0 exist until the recorded run from a clean
+checkout is made. Its mutant score stands open, as at releases 1.0 to 1.2. The
+coder lane's run in the same build gave SIGNOFF PASS. These items are open.
 
 .. list-table::
    :header-rows: 1
@@ -456,15 +518,23 @@ both. These items are open.
 
    * - item
      - figure
+   * - recorded run
+     - not yet made for release 2.0, so the figures on this page are those of
+       a development run
    * - mutants caught at the chip
      - 25 of 30 (83.3%) against a bar of 26 (85%), and 18 of 20 in control.
        The five survivors change nothing that a pin shows.
-   * - global routing before detailed routing
-     - 2 gcell edges over their adjusted capacity by 2 tracks in all, with
-       free tracks left. Detailed routing ends clean.
-   * - starting utilization
-     - 50.97% against the 52% target, in the outline that the RTL freeze
-       fixed, since the review changes later took cells out of the lanes
+   * - return stage of each bank read
+     - 1,228 to 2,097 um routed, from the station's read data register to
+       the reader's capture register, against one wire stage of at most
+       0.8 mm. The request stages are 471 to 793 um, and every bank's read
+       latency is 5 cycles on RTL and on the routed netlist, as the
+       Floorplan record gives.
    * - cells
-     - 44,105 in all (30,334 at the top, 104 added by the link stall change,
-       555 spares, and 3,278 in each lane) against about 30,000 planned
+     - 44,281 in all (30,559 at the top, 610 spares and 3,278 in each lane)
+       against about 30,000 planned
+
+Release 1.2's open items of starting utilization and global routing do not
+apply to release 2.0. Its outline comes from the 52% starting utilization,
+and its global route ends without overflow, as the release 2.0 run records
+give.

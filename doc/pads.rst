@@ -5,7 +5,7 @@ This page is generated from the final layout's DEF by ``scripts/pad_list.py``,
 which ``make pad-page``, ``make handoff-views`` and ``make handoff`` run.
 Do not edit it by hand.
 
-The die is 2,567 x 2,567 um with 72 pads, 54 for signals
+The die is 2,553 x 2,553 um with 72 pads, 54 for signals
 and 18 for supplies. The west side holds 18, the south side 21,
 the east side 20 and the north side 13. Pads are numbered
 counterclockwise seen from above, from the northmost pad of the west side,
@@ -37,7 +37,7 @@ and IOVSS pads. The VDD and VSS pads feed the core domain.
      - input
      - I/O, 3.3 V
      - 105.00
-     - 2170.00
+     - 2152.00
    * - 2
      - west
      - 2
@@ -46,7 +46,7 @@ and IOVSS pads. The VDD and VSS pads feed the core domain.
      - input
      - I/O, 3.3 V
      - 105.00
-     - 2065.00
+     - 2048.00
    * - 3
      - west
      - 3
@@ -55,7 +55,7 @@ and IOVSS pads. The VDD and VSS pads feed the core domain.
      - input
      - I/O, 3.3 V
      - 105.00
-     - 1960.00
+     - 1944.00
    * - 4
      - west
      - 4
@@ -64,7 +64,7 @@ and IOVSS pads. The VDD and VSS pads feed the core domain.
      - input
      - I/O, 3.3 V
      - 105.00
-     - 1855.00
+     - 1840.00
    * - 5
      - west
      - 5
@@ -73,7 +73,7 @@ and IOVSS pads. The VDD and VSS pads feed the core domain.
      - input
      - I/O, 3.3 V
      - 105.00
-     - 1750.00
+     - 1736.00
    * - 6
      - west
      - 6
@@ -82,7 +82,7 @@ and IOVSS pads. The VDD and VSS pads feed the core domain.
      - input
      - I/O, 3.3 V
      - 105.00
-     - 1645.00
+     - 1632.00
    * - 7
      - west
      - 7
@@ -91,7 +91,7 @@ and IOVSS pads. The VDD and VSS pads feed the core domain.
      - input
      - I/O, 3.3 V
      - 105.00
-     - 1540.00
+     - 1528.00
    * - 8
      - west
      - 8
@@ -100,7 +100,7 @@ and IOVSS pads. The VDD and VSS pads feed the core domain.
      - input
      - I/O, 3.3 V
      - 105.00
-     - 1435.00
+     - 1424.00
    * - 9
      - west
      - 9
@@ -109,7 +109,7 @@ and IOVSS pads. The VDD and VSS pads feed the core domain.
      - input
      - I/O, 3.3 V
      - 105.00
-     - 1330.00
+     - 1320.00
    * - 10
      - west
      - 10
@@ -118,7 +118,7 @@ and IOVSS pads. The VDD and VSS pads feed the core domain.
      - input
      - I/O, 3.3 V
      - 105.00
-     - 1225.00
+     - 1216.00
    * - 11
      - west
      - 11
@@ -127,7 +127,7 @@ and IOVSS pads. The VDD and VSS pads feed the core domain.
      - input
      - I/O, 3.3 V
      - 105.00
-     - 1120.00
+     - 1112.00
    * - 12
      - west
      - 12
@@ -136,7 +136,7 @@ and IOVSS pads. The VDD and VSS pads feed the core domain.
      - input
      - I/O, 3.3 V
      - 105.00
-     - 1015.00
+     - 1008.00
    * - 13
      - west
      - 13
@@ -145,7 +145,7 @@ and IOVSS pads. The VDD and VSS pads feed the core domain.
      - input
      - I/O, 3.3 V
      - 105.00
-     - 910.00
+     - 904.00
    * - 14
      - west
      - 14
@@ -154,7 +154,7 @@ and IOVSS pads. The VDD and VSS pads feed the core domain.
      - input
      - I/O, 3.3 V
      - 105.00
-     - 805.00
+     - 800.00
    * - 15
      - west
      - 15
@@ -163,7 +163,7 @@ and IOVSS pads. The VDD and VSS pads feed the core domain.
      - input
      - I/O, 3.3 V
      - 105.00
-     - 700.00
+     - 696.00
    * - 16
      - west
      - 16
@@ -172,7 +172,7 @@ and IOVSS pads. The VDD and VSS pads feed the core domain.
      - input
      - I/O, 3.3 V
      - 105.00
-     - 595.00
+     - 592.00
    * - 17
      - west
      - 17
@@ -181,7 +181,7 @@ and IOVSS pads. The VDD and VSS pads feed the core domain.
      - input
      - I/O, 3.3 V
      - 105.00
-     - 490.00
+     - 488.00
    * - 18
      - west
      - 18
@@ -190,7 +190,7 @@ and IOVSS pads. The VDD and VSS pads feed the core domain.
      - input
      - I/O, 3.3 V
      - 105.00
-     - 385.00
+     - 384.00
    * - 19
      - south
      - 1
@@ -198,7 +198,7 @@ and IOVSS pads. The VDD and VSS pads feed the core domain.
      - ``IOVSS``
      - ground
      - I/O, 3.3 V
-     - 371.00
+     - 370.00
      - 105.00
    * - 20
      - south
@@ -207,7 +207,7 @@ and IOVSS pads. The VDD and VSS pads feed the core domain.
      - ``scan_in[0]``
      - input
      - I/O, 3.3 V
-     - 462.00
+     - 460.00
      - 105.00
    * - 21
      - south
@@ -216,7 +216,7 @@ and IOVSS pads. The VDD and VSS pads feed the core domain.
      - ``scan_in[1]``
      - input
      - I/O, 3.3 V
-     - 553.00
+     - 550.00
      - 105.00
    * - 22
      - south
@@ -225,7 +225,7 @@ and IOVSS pads. The VDD and VSS pads feed the core domain.
      - ``VDD``
      - power
      - core, 1.2 V
-     - 644.00
+     - 640.00
      - 105.00
    * - 23
      - south
@@ -234,7 +234,7 @@ and IOVSS pads. The VDD and VSS pads feed the core domain.
      - ``scan_in[2]``
      - input
      - I/O, 3.3 V
-     - 735.00
+     - 730.00
      - 105.00
    * - 24
      - south
@@ -243,7 +243,7 @@ and IOVSS pads. The VDD and VSS pads feed the core domain.
      - ``scan_in[3]``
      - input
      - I/O, 3.3 V
-     - 826.00
+     - 820.00
      - 105.00
    * - 25
      - south
@@ -252,7 +252,7 @@ and IOVSS pads. The VDD and VSS pads feed the core domain.
      - ``VSS``
      - ground
      - core, 1.2 V
-     - 917.00
+     - 910.00
      - 105.00
    * - 26
      - south
@@ -261,7 +261,7 @@ and IOVSS pads. The VDD and VSS pads feed the core domain.
      - ``scan_en``
      - input
      - I/O, 3.3 V
-     - 1008.00
+     - 1000.00
      - 105.00
    * - 27
      - south
@@ -270,7 +270,7 @@ and IOVSS pads. The VDD and VSS pads feed the core domain.
      - ``test_mode``
      - input
      - I/O, 3.3 V
-     - 1099.00
+     - 1090.00
      - 105.00
    * - 28
      - south
@@ -279,7 +279,7 @@ and IOVSS pads. The VDD and VSS pads feed the core domain.
      - ``IOVDD``
      - power
      - I/O, 3.3 V
-     - 1190.00
+     - 1180.00
      - 105.00
    * - 29
      - south
@@ -288,7 +288,7 @@ and IOVSS pads. The VDD and VSS pads feed the core domain.
      - ``core_clk``
      - input
      - I/O, 3.3 V
-     - 1281.00
+     - 1270.00
      - 105.00
    * - 30
      - south
@@ -297,7 +297,7 @@ and IOVSS pads. The VDD and VSS pads feed the core domain.
      - ``rst_n``
      - input
      - I/O, 3.3 V
-     - 1372.00
+     - 1360.00
      - 105.00
    * - 31
      - south
@@ -306,7 +306,7 @@ and IOVSS pads. The VDD and VSS pads feed the core domain.
      - ``IOVSS``
      - ground
      - I/O, 3.3 V
-     - 1463.00
+     - 1450.00
      - 105.00
    * - 32
      - south
@@ -315,7 +315,7 @@ and IOVSS pads. The VDD and VSS pads feed the core domain.
      - ``scan_out[0]``
      - output
      - I/O, 3.3 V
-     - 1554.00
+     - 1540.00
      - 105.00
    * - 33
      - south
@@ -324,7 +324,7 @@ and IOVSS pads. The VDD and VSS pads feed the core domain.
      - ``scan_out[1]``
      - output
      - I/O, 3.3 V
-     - 1645.00
+     - 1630.00
      - 105.00
    * - 34
      - south
@@ -333,7 +333,7 @@ and IOVSS pads. The VDD and VSS pads feed the core domain.
      - ``VDD``
      - power
      - core, 1.2 V
-     - 1736.00
+     - 1720.00
      - 105.00
    * - 35
      - south
@@ -342,7 +342,7 @@ and IOVSS pads. The VDD and VSS pads feed the core domain.
      - ``scan_out[2]``
      - output
      - I/O, 3.3 V
-     - 1827.00
+     - 1810.00
      - 105.00
    * - 36
      - south
@@ -351,7 +351,7 @@ and IOVSS pads. The VDD and VSS pads feed the core domain.
      - ``scan_out[3]``
      - output
      - I/O, 3.3 V
-     - 1918.00
+     - 1900.00
      - 105.00
    * - 37
      - south
@@ -360,7 +360,7 @@ and IOVSS pads. The VDD and VSS pads feed the core domain.
      - ``VSS``
      - ground
      - core, 1.2 V
-     - 2009.00
+     - 1990.00
      - 105.00
    * - 38
      - south
@@ -369,7 +369,7 @@ and IOVSS pads. The VDD and VSS pads feed the core domain.
      - ``link_clk``
      - input
      - I/O, 3.3 V
-     - 2100.00
+     - 2080.00
      - 105.00
    * - 39
      - south
@@ -378,7 +378,7 @@ and IOVSS pads. The VDD and VSS pads feed the core domain.
      - ``IOVDD``
      - power
      - I/O, 3.3 V
-     - 2191.00
+     - 2170.00
      - 105.00
    * - 40
      - east
@@ -387,8 +387,8 @@ and IOVSS pads. The VDD and VSS pads feed the core domain.
      - ``link_data[0]``
      - output
      - I/O, 3.3 V
-     - 2462.00
-     - 375.00
+     - 2448.00
+     - 374.00
    * - 41
      - east
      - 2
@@ -396,8 +396,8 @@ and IOVSS pads. The VDD and VSS pads feed the core domain.
      - ``link_data[1]``
      - output
      - I/O, 3.3 V
-     - 2462.00
-     - 470.00
+     - 2448.00
+     - 468.00
    * - 42
      - east
      - 3
@@ -405,8 +405,8 @@ and IOVSS pads. The VDD and VSS pads feed the core domain.
      - ``link_data[2]``
      - output
      - I/O, 3.3 V
-     - 2462.00
-     - 565.00
+     - 2448.00
+     - 562.00
    * - 43
      - east
      - 4
@@ -414,8 +414,8 @@ and IOVSS pads. The VDD and VSS pads feed the core domain.
      - ``link_data[3]``
      - output
      - I/O, 3.3 V
-     - 2462.00
-     - 660.00
+     - 2448.00
+     - 656.00
    * - 44
      - east
      - 5
@@ -423,8 +423,8 @@ and IOVSS pads. The VDD and VSS pads feed the core domain.
      - ``link_data[4]``
      - output
      - I/O, 3.3 V
-     - 2462.00
-     - 755.00
+     - 2448.00
+     - 750.00
    * - 45
      - east
      - 6
@@ -432,8 +432,8 @@ and IOVSS pads. The VDD and VSS pads feed the core domain.
      - ``link_data[5]``
      - output
      - I/O, 3.3 V
-     - 2462.00
-     - 850.00
+     - 2448.00
+     - 844.00
    * - 46
      - east
      - 7
@@ -441,8 +441,8 @@ and IOVSS pads. The VDD and VSS pads feed the core domain.
      - ``link_data[6]``
      - output
      - I/O, 3.3 V
-     - 2462.00
-     - 945.00
+     - 2448.00
+     - 938.00
    * - 47
      - east
      - 8
@@ -450,8 +450,8 @@ and IOVSS pads. The VDD and VSS pads feed the core domain.
      - ``link_data[7]``
      - output
      - I/O, 3.3 V
-     - 2462.00
-     - 1040.00
+     - 2448.00
+     - 1032.00
    * - 48
      - east
      - 9
@@ -459,8 +459,8 @@ and IOVSS pads. The VDD and VSS pads feed the core domain.
      - ``link_valid``
      - output
      - I/O, 3.3 V
-     - 2462.00
-     - 1135.00
+     - 2448.00
+     - 1126.00
    * - 49
      - east
      - 10
@@ -468,8 +468,8 @@ and IOVSS pads. The VDD and VSS pads feed the core domain.
      - ``link_fclk``
      - output
      - I/O, 3.3 V
-     - 2462.00
-     - 1230.00
+     - 2448.00
+     - 1220.00
    * - 50
      - east
      - 11
@@ -477,8 +477,8 @@ and IOVSS pads. The VDD and VSS pads feed the core domain.
      - ``link_frame``
      - output
      - I/O, 3.3 V
-     - 2462.00
-     - 1325.00
+     - 2448.00
+     - 1314.00
    * - 51
      - east
      - 12
@@ -486,8 +486,8 @@ and IOVSS pads. The VDD and VSS pads feed the core domain.
      - ``link_data[8]``
      - output
      - I/O, 3.3 V
-     - 2462.00
-     - 1420.00
+     - 2448.00
+     - 1408.00
    * - 52
      - east
      - 13
@@ -495,8 +495,8 @@ and IOVSS pads. The VDD and VSS pads feed the core domain.
      - ``link_data[9]``
      - output
      - I/O, 3.3 V
-     - 2462.00
-     - 1515.00
+     - 2448.00
+     - 1502.00
    * - 53
      - east
      - 14
@@ -504,8 +504,8 @@ and IOVSS pads. The VDD and VSS pads feed the core domain.
      - ``link_data[10]``
      - output
      - I/O, 3.3 V
-     - 2462.00
-     - 1610.00
+     - 2448.00
+     - 1596.00
    * - 54
      - east
      - 15
@@ -513,8 +513,8 @@ and IOVSS pads. The VDD and VSS pads feed the core domain.
      - ``link_data[11]``
      - output
      - I/O, 3.3 V
-     - 2462.00
-     - 1705.00
+     - 2448.00
+     - 1690.00
    * - 55
      - east
      - 16
@@ -522,8 +522,8 @@ and IOVSS pads. The VDD and VSS pads feed the core domain.
      - ``link_data[12]``
      - output
      - I/O, 3.3 V
-     - 2462.00
-     - 1800.00
+     - 2448.00
+     - 1784.00
    * - 56
      - east
      - 17
@@ -531,8 +531,8 @@ and IOVSS pads. The VDD and VSS pads feed the core domain.
      - ``link_data[13]``
      - output
      - I/O, 3.3 V
-     - 2462.00
-     - 1895.00
+     - 2448.00
+     - 1878.00
    * - 57
      - east
      - 18
@@ -540,8 +540,8 @@ and IOVSS pads. The VDD and VSS pads feed the core domain.
      - ``link_data[14]``
      - output
      - I/O, 3.3 V
-     - 2462.00
-     - 1990.00
+     - 2448.00
+     - 1972.00
    * - 58
      - east
      - 19
@@ -549,8 +549,8 @@ and IOVSS pads. The VDD and VSS pads feed the core domain.
      - ``link_data[15]``
      - output
      - I/O, 3.3 V
-     - 2462.00
-     - 2085.00
+     - 2448.00
+     - 2066.00
    * - 59
      - east
      - 20
@@ -558,8 +558,8 @@ and IOVSS pads. The VDD and VSS pads feed the core domain.
      - ``link_ready``
      - input
      - I/O, 3.3 V
-     - 2462.00
-     - 2180.00
+     - 2448.00
+     - 2160.00
    * - 60
      - north
      - 1
@@ -567,8 +567,8 @@ and IOVSS pads. The VDD and VSS pads feed the core domain.
      - ``IOVSS``
      - ground
      - I/O, 3.3 V
-     - 2139.00
-     - 2462.00
+     - 2126.00
+     - 2448.00
    * - 61
      - north
      - 2
@@ -576,8 +576,8 @@ and IOVSS pads. The VDD and VSS pads feed the core domain.
      - ``VSS``
      - ground
      - core, 1.2 V
-     - 1996.00
-     - 2462.00
+     - 1984.00
+     - 2448.00
    * - 62
      - north
      - 3
@@ -585,8 +585,8 @@ and IOVSS pads. The VDD and VSS pads feed the core domain.
      - ``VDD``
      - power
      - core, 1.2 V
-     - 1853.00
-     - 2462.00
+     - 1842.00
+     - 2448.00
    * - 63
      - north
      - 4
@@ -594,8 +594,8 @@ and IOVSS pads. The VDD and VSS pads feed the core domain.
      - ``IOVDD``
      - power
      - I/O, 3.3 V
-     - 1710.00
-     - 2462.00
+     - 1700.00
+     - 2448.00
    * - 64
      - north
      - 5
@@ -603,8 +603,8 @@ and IOVSS pads. The VDD and VSS pads feed the core domain.
      - ``stat_busy``
      - output
      - I/O, 3.3 V
-     - 1567.00
-     - 2462.00
+     - 1558.00
+     - 2448.00
    * - 65
      - north
      - 6
@@ -612,8 +612,8 @@ and IOVSS pads. The VDD and VSS pads feed the core domain.
      - ``VSS``
      - ground
      - core, 1.2 V
-     - 1424.00
-     - 2462.00
+     - 1416.00
+     - 2448.00
    * - 66
      - north
      - 7
@@ -621,8 +621,8 @@ and IOVSS pads. The VDD and VSS pads feed the core domain.
      - ``stat_error``
      - output
      - I/O, 3.3 V
-     - 1281.00
-     - 2462.00
+     - 1274.00
+     - 2448.00
    * - 67
      - north
      - 8
@@ -630,8 +630,8 @@ and IOVSS pads. The VDD and VSS pads feed the core domain.
      - ``VDD``
      - power
      - core, 1.2 V
-     - 1138.00
-     - 2462.00
+     - 1132.00
+     - 2448.00
    * - 68
      - north
      - 9
@@ -639,8 +639,8 @@ and IOVSS pads. The VDD and VSS pads feed the core domain.
      - ``IOVSS``
      - ground
      - I/O, 3.3 V
-     - 995.00
-     - 2462.00
+     - 990.00
+     - 2448.00
    * - 69
      - north
      - 10
@@ -648,8 +648,8 @@ and IOVSS pads. The VDD and VSS pads feed the core domain.
      - ``stat_alarm``
      - output
      - I/O, 3.3 V
-     - 852.00
-     - 2462.00
+     - 848.00
+     - 2448.00
    * - 70
      - north
      - 11
@@ -657,8 +657,8 @@ and IOVSS pads. The VDD and VSS pads feed the core domain.
      - ``VSS``
      - ground
      - core, 1.2 V
-     - 709.00
-     - 2462.00
+     - 706.00
+     - 2448.00
    * - 71
      - north
      - 12
@@ -666,8 +666,8 @@ and IOVSS pads. The VDD and VSS pads feed the core domain.
      - ``VDD``
      - power
      - core, 1.2 V
-     - 566.00
-     - 2462.00
+     - 564.00
+     - 2448.00
    * - 72
      - north
      - 13
@@ -675,5 +675,5 @@ and IOVSS pads. The VDD and VSS pads feed the core domain.
      - ``IOVDD``
      - power
      - I/O, 3.3 V
-     - 423.00
-     - 2462.00
+     - 422.00
+     - 2448.00

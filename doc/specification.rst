@@ -882,8 +882,8 @@ spares from 2% of the top's logic cells.
    * - die
      - 2,553 um square (6,517,809 um2)
    * - starting utilization
-     - 52.01% as planned, 52.02% with the 627 spare cells in 35 clusters
-       that the layout places
+     - 52.01%, with the 610 spare cells in 34 clusters that the layout
+       places as planned
 
 The north row binds the core. West to east it holds the west strip, a
 level-2 store, the passage, both lane columns and their channel, the lanes'
@@ -930,12 +930,14 @@ row their tracks back from the supply grid.
 The crossbar gap under the lane channel is 310.56 um wide and the east strip
 111.36 um. The crossbar's request registers and the reader's capture
 registers stand in a region across the gap at the height of the bank
-columns' middle, so that each bank's request stage and return stage stay
-within one wire stage of 0.8 mm. The registers that drive the lanes' inputs
-stand in a region in the lower half of the lane channel, and a band of eight
-rows at the channel's entry holds no cell during placement, so that wires
-coming in under the lanes have room to turn into the channel. The gap
-beside the banks, the mouth and the lane channel take the channel density.
+columns' middle, which holds every request stage within one wire stage of
+0.8 mm. The return stages are longer: each station's read data register
+stands at its SRAM's pin, up to 426 um west or east of the gap, and the
+floorplan record gives every stage. A band of eight rows at the lane channel's
+entry, under the channel and the lanes' inner corners, holds no cell during
+placement, so that the lanes' input wires, which come in under the lanes
+from the dispatcher, enter the channel at its mouth with room to turn. The
+gap beside the banks and the mouth take the channel density.
 
 Spare clusters are part of the base layers. They are placed after global
 placement on a square grid from the framer's word stage, with the richer

@@ -209,5 +209,15 @@ something.
      - +0.118
      - as r2-3
      - 0
-     - see Release 2.0, run 5
+     - 757,839
      - Release 2.0, run 4
+   * - r2-5
+     - eudialyte (release 2.0)
+     - sign-off in the development build, not recorded
+     - +0.352 (func)
+     - 0
+     - +0.118
+     - as r2-3
+     - 0
+     - 757,839
+     - Release 2.0, run 5

@@ -71,8 +71,8 @@ stage: the coarsest pitch, 205 um, that gives the 34 clusters the sizing
 planned. The stage's point moves to the nearest place on a row, at
 (1,444.2, 693.6) um. Grid points keep clear of macro halos, the keep-out, the
 passage and the regions. Each spare input goes to a tie-low net of at most
-eight pins, outputs stay open, and the 35 spare flip-flops stand outside the
-four chains of 2,297 to 2,298 flip-flops, and 34 spare flip-flops in all. Each of the release field's ties
+eight pins, outputs stay open, and the 34 spare flip-flops stand outside the
+four chains of 2,297 to 2,298 flip-flops. Each of the release field's ties
 and a spare tie of the other value from the stage's cluster abut in one of
 the eight rows nearest the stage and keep their sites: every pair is 1.9 um
 from centre to centre. The legalizer then places the design with the

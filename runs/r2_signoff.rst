@@ -1,0 +1,110 @@
+Release 2.0, run 5: sign-off
+============================
+
+This is the sign-off command's run on release 2.0's final layout in the
+development build: ``make signoff-lane`` and then ``make signoff-r2`` at 8
+threads, on the layout that ``make r2-gds`` built from commit 00ed7e7. A
+clean checkout of commit 0180ed5, which only fixes the core's side at the
+value that the sizing gave, rebuilt the same DEF and netlist byte for byte.
+It is not the recorded run: ``make signoff`` with ``SIGNOFF_ARGS=--record``
+from a clean checkout, which runs every configuration, release 2.0 first, has
+not been made yet.
+
+Verdict
+-------
+
+SIGNOFF FAIL on one check, and one open item:
+
+- ``record`` errs, since ``runs/signoff.csv`` has no row of ``eudialyte_r2``
+  until a run with ``--record`` writes it. The recorded run is the one to
+  write it.
+- ``mutants`` is open: 25 of 30 caught against a bar of 26, and 18 of 20 in
+  control, with the main bench alone. The survivors are the five of release
+  1.x, listed with the tests tried under ``eudialyte_r2:mutants`` in the
+  pending rows.
+
+The other 29 checks pass: DRC of the GDS with seal ring and fill (2,866 s of
+the run), LVS, antenna, IR drop, power, every timing check, the crossings,
+equivalence, gatesim with the top bench on the netlist, coverage (98.7% of
+lines, 98.2% of branches), the levels check against the lane's own run and
+the goals, the die's area among them. The lane's run gives SIGNOFF PASS.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 2.0, this run
+     - release 1.2, recorded run of ECO 2
+   * - die
+     - 2,553 um square, 6,517,809 um2 (goal at most 6,528,025)
+     - 2,567 um square, 6,589,489 um2
+   * - core
+     - 1,826.40 x 1,825.74 um
+     - 1,837.44 x 1,840.86 um
+   * - setup, functional mode, slow / typical / fast
+     - +0.352 / +0.536 / +0.433 ns
+     - +0.240 / +0.572 / +0.480 ns
+   * - hold, functional mode, slow / typical / fast
+     - +0.359 / +0.216 / +0.118 ns
+     - +0.364 / +0.206 / +0.116 ns
+   * - setup and hold, shift and capture modes, worst
+     - +6.505 ns, +0.118 ns
+     - +6.021 ns, +0.116 ns
+   * - static IR drop, worst
+     - 1.64% (19.7 mV), in the crossbar gap
+     - 0.88% (10.6 mV)
+   * - power at the typical corner, the workload
+     - 117.3 mW, 44.0 uJ
+     - 121.6 mW, 45.6 uJ
+   * - cells: synthesized top, placed top, all levels
+     - 30,559, 41,104, 40,781
+     - 30,511, 41,001, 40,643
+   * - standard-cell area, top
+     - 757,839 um2
+     - 759,635 um2
+   * - wire length
+     - 3.16 m
+     - 2.94 m
+   * - clock skew at the registers, latency
+     - 0.729 ns, 1.921 ns
+     - 0.752 ns, 1.898 ns
+   * - DRC, LVS, router violations
+     - 0, clean, 0
+     - 0, clean, 0
+
+The IR drop is nearly twice release 1.2's, within the 2.5% limit. Its peak
+lies in the crossbar gap near (1,512, 881) um, whose short rows the grid
+feeds from the two stack columns a net at the gap's edges. The DC
+electromigration check, the project's own, finds the worst segment there too,
+at 0.678 of its limit (0.434 on release 1.2).
+
+Own checks
+----------
+
+``make own-checks`` on release 2.0, after this run: reset X check, scan
+shift (four chains of 2,297 to 2,298 and the lane's chain, 20 ns), bank
+latency on the routed netlist (five cycles to every bank), DC
+electromigration, flat timing with the lanes' routed netlists in all three
+modes at the slow and fast corners (the same worst slacks as sign-off), the
+floorplan check (20 of 20, the utilization band at 52.01% and the release
+field's eight ties at 0x20 among them), the global route's overflow (none at
+the first route or after repair) and the floorplan record. The record holds
+the eight return stages open in the pending rows, at 1,228 to 2,097 um; the
+request stages are 471 to 793 um.
+
+The floorplan check fails on a copy of the database with bit 5's tie removed,
+on release 2.0 given a release 1.x utilization row, and on release 1.2 given a
+2.0 row, each as it should (scripts of the demonstration in the development
+build, not in the repository).
+
+What failed or was not run
+--------------------------
+
+- ``record``, as above, and the recorded run of ``make signoff`` itself.
+- ``signoff run --release`` on the lane and on release 2.0 has not been run;
+  it comes after the recorded run.
+- The return stages miss the 0.8 mm of one stage (run 2).
