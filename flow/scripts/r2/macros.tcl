@@ -1,5 +1,7 @@
 # Release 2.0 macro placement
 
+# Release 1.x's macro placement script reads release 1.x's plan anew when
+# sourced and is a frozen input, so release 2.0 places the macros here.
 source [file join [file dirname [info script]] plan.tcl]
 
 proc place_chip_macros_r2 { } {

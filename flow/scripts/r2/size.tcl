@@ -1,5 +1,7 @@
 # Release 2.0 chip size
 
+# Release 1.x's sizing script is a frozen input that keeps the 1.x side and
+# counts no spares, so release 2.0 sizes the chip here.
 source [file join [file dirname [info script]] plan.tcl]
 source [file join [file dirname [info script]] spare_cells.tcl]
 

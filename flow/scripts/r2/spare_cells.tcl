@@ -1,7 +1,8 @@
 # Spare cluster contents
 
 # Every cluster holds the library's common gates, one scan flip-flop, a tie
-# of each kind and an antenna diode, as in the release 1.2 spare base. The
+# of each kind and an antenna diode, as in the release 1.2 spare base, whose
+# stage script is frozen and so is not shared. The
 # cluster at the framer's word stage holds the muxes and decoding gates for
 # a status field of a byte as well, and a tie of each value for each bit of
 # the release field, so that a metal revision can turn any bit.

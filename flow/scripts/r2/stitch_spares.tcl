@@ -303,21 +303,6 @@ proc pair_field_ties { block stage_x stage_y } {
   }
 }
 
-# Hold the spares and their nets once wired
-proc hold_spares { block } {
-  foreach inst [$block getInsts] {
-    if { [string match spare_* [$inst getName]] } {
-      $inst setDoNotTouch 1
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} } {
-          $net setDoNotTouch 1
-        }
-      }
-    }
-  }
-}
-
 # Keep each synchronizer's first stage off a lockup latch
 # Where a chain changes clock right after a synchronizer's first stage,
 # that stage would drive the lockup latch besides its second stage, which
