@@ -221,3 +221,14 @@ something.
      - 0
      - 757,839
      - Release 2.0, run 5
+   * - r2-6
+     - eudialyte (release 2.0)
+     - return stages: station output regions, return stages' box, request
+       bands and settled buffer trees; sign-off with ``--only``
+     - +0.405 (func)
+     - 0
+     - +0.108
+     - 0 at the first and last route
+     - not run
+     - 759,925
+     - Release 2.0, run 6

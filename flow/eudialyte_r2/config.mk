@@ -28,5 +28,6 @@ export POST_PDN_TCL = $(R2_SCRIPTS)/pdn_vias.tcl
 # Placement
 export PRE_GLOBAL_PLACE_TCL = $(R2_SCRIPTS)/placement.tcl
 export POST_GLOBAL_PLACE_TCL = $(R2_SCRIPTS)/stitch_spares.tcl
+export PRE_DETAIL_PLACE_TCL = $(R2_SCRIPTS)/legalize.tcl
 export POST_DETAIL_PLACE_TCL = $(R2_SCRIPTS)/placement_report.tcl
 

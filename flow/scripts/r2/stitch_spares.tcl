@@ -35,6 +35,169 @@ proc clamp_regions { } {
   }
 }
 
+# Take the placer's buffers off the read stages
+# Timing-driven global placement buffers nets as it goes, and its buffers
+# join no region. On the return stages they formed chains of up to twenty
+# buffers that wound through the region. Buffers, and pairs of inverters,
+# that lie wholly between members of the return stages' and the station
+# outputs' regions are taken out; the design repair after placement
+# buffers those nets again.
+proc unbuffer_read_stages { } {
+  set block [ord::get_db_block]
+  set members [dict create]
+  foreach group [$block getGroups] {
+    if { [regexp {^(return_|station_out_)} [$group getName]] } {
+      foreach inst [$group getInsts] {
+        dict set members [$inst getId] 1
+      }
+    }
+  }
+  # Buffers reached from the members through buffers only
+  set chain [dict create]
+  set front [dict keys $members]
+  while { [llength $front] } {
+    set next {}
+    foreach id $front {
+      set inst [odb::dbInst_getInst $block $id]
+      foreach output [$inst getITerms] {
+        if { ![$output isOutputSignal] || [$output getNet] eq "NULL" } {
+          continue
+        }
+        foreach iterm [[$output getNet] getITerms] {
+          set load [$iterm getInst]
+          if { [$iterm isInputSignal] && [string match rebuffer* [$load getName]]
+               && [regexp {^sg13g2_(buf|inv)_} [[$load getMaster] getName]] && ![dict exists $chain [$load getId]] } {
+            dict set chain [$load getId] 1
+            lappend next [$load getId]
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  # Keep only those whose loads are all members or such buffers
+  set changed 1
+  while { $changed } {
+    set changed 0
+    foreach id [dict keys $chain] {
+      set inst [odb::dbInst_getInst $block $id]
+      set net [[output_of $inst] getNet]
+      foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        if { [$iterm isInputSignal] && ![dict exists $members [$load getId]] && ![dict exists $chain [$load getId]] } {
+          dict unset chain $id
+          set changed 1
+          break
+        }
+      }
+    }
+  }
+  # Pairs of inverters go first: the second one's loads move to the first
+  # one's input net
+  set pairs 0
+  foreach id [dict keys $chain] {
+    if { ![dict exists $chain $id] } {
+      continue
+    }
+    set first [odb::dbInst_getInst $block $id]
+    if { ![string match sg13g2_inv_* [[$first getMaster] getName]] } {
+      continue
+    }
+    set net [[output_of $first] getNet]
+    set seconds {}
+    set only_inverters 1
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set load [$iterm getInst]
+      if { [dict exists $chain [$load getId]] && [string match sg13g2_inv_* [[$load getMaster] getName]] } {
+        lappend seconds $load
+      } else {
+        set only_inverters 0
+      }
+    }
+    if { !$only_inverters || ![llength $seconds] } {
+      continue
+    }
+    set source [[$first findITerm A] getNet]
+    foreach second $seconds {
+      set second_net [[output_of $second] getNet]
+      foreach iterm [$second_net getITerms] {
+        if { [$iterm isInputSignal] } {
+          $iterm disconnect
+          $iterm connect $source
+        }
+      }
+      dict unset chain [$second getId]
+      odb::dbInst_destroy $second
+      if { [llength [$second_net getITerms]] == 0 && [llength [$second_net getBTerms]] == 0 } {
+        odb::dbNet_destroy $second_net
+      }
+    }
+    dict unset chain $id
+    odb::dbInst_destroy $first
+    odb::dbNet_destroy $net
+    incr pairs
+  }
+  set names {}
+  foreach id [dict keys $chain] {
+    set inst [odb::dbInst_getInst $block $id]
+    if { [string match sg13g2_buf_* [[$inst getMaster] getName]] } {
+      lappend names [$inst getName]
+    }
+  }
+  puts "Placement: $pairs inverter pairs and [llength $names] buffers of the placer taken off the read stages"
+  if { [llength $names] } {
+    remove_buffers {*}$names
+  }
+}
+
+# Valid flags at the station outputs' corner by the crossbar
+# Each station's valid flag feeds the crossbar's merge of the eight flags
+# at the gap's centre, so it stands at the corner of its channel's region
+# nearest that centre. Legalization then finds it a site there.
+proc corner_valid_flags { } {
+  set block [ord::get_db_block]
+  set return_box {}
+  foreach group [$block getGroups] {
+    if { [$group getName] eq "return_stages" } {
+      set return_box [lindex [[$group getRegion] getBoundaries] 0]
+    }
+  }
+  if { $return_box eq {} } {
+    utl::error FLW 51 "Placement: no return stages' region"
+  }
+  set centre_x [expr { ([$return_box xMin] + [$return_box xMax]) / 2 }]
+  set centre_y [expr { ([$return_box yMin] + [$return_box yMax]) / 2 }]
+  foreach group [$block getGroups] {
+    if { ![string match station_out_* [$group getName]] } {
+      continue
+    }
+    set box [lindex [[$group getRegion] getBoundaries] 0]
+    foreach inst [$group getInsts] {
+      if { ![string match *rdata_valid* [$inst getName]] } {
+        continue
+      }
+      set master [$inst getMaster]
+      set x [expr { [$box xMin] < $centre_x && [$box xMax] > $centre_x ? [$box xMin] :
+                    ([$box xMax] <= $centre_x ? [$box xMax] - [$master getWidth] : [$box xMin]) }]
+      set y [expr { [$box yMax] <= $centre_y ? [$box yMax] - [$master getHeight] : [$box yMin] }]
+      $inst setLocation $x $y
+      puts [format "Placement: %s at %.2f %.2f" [$inst getName] [expr { $x / 1000.0 }] [expr { $y / 1000.0 }]]
+    }
+  }
+}
+
+proc output_of { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
 # Word stage
 # The centre of the framer's stage flip-flops of the status word's high
 # byte, where the release field joins the header.
@@ -361,6 +524,8 @@ proc move_first_stages_off_lockups { } {
 }
 
 move_first_stages_off_lockups
+unbuffer_read_stages
 clamp_regions
+corner_valid_flags
 place_spares
 global_connect
