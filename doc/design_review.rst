@@ -343,9 +343,11 @@ model's guide.
        bank column, and every bank's return stage is 1,255 to 2,230 um long,
        with bank 4's request stage at 826 um.
      - minor
-     - The crossbar's request registers and the reader's capture registers
-       stand in a region across the crossbar gap at the bank columns'
-       middle, and the floorplan record measures both stages of every bank.
-       The 1.x stages over 800 um stand in the pending rows of those
-       configurations.
-     - the floorplan record of release 2.0 and of release 1.2
+     - The floorplan record measures both stages of every bank. In release
+       2.0 the stations' read data registers stand at their channel's end
+       by the crossbar gap, the reader's return end and the banks' merge in
+       a box at the gap's centre, and the request registers in bands above
+       and below it, so that every stage is 800 um or less. The 1.x stages
+       over 800 um stand in the pending rows of those configurations.
+     - the floorplan record of release 2.0 and of release 1.2; run record
+       Release 2.0, run 6

@@ -928,12 +928,25 @@ row their tracks back from the supply grid.
      - 1,826.32
 
 The crossbar gap under the lane channel is 310.56 um wide and the east strip
-111.36 um. The crossbar's request registers and the reader's capture
-registers stand in a region across the gap at the height of the bank
-columns' middle, which holds every request stage within one wire stage of
-0.8 mm. The return stages are longer: each station's read data register
-stands at its SRAM's pin, up to 426 um west or east of the gap, and the
-floorplan record gives every stage. A band of eight rows at the lane channel's
+111.36 um. Both wire stages of a bank read stay within 0.8 mm by placement:
+
+- Each bank channel's two stations keep their read data registers, their
+  valid flags and the first merge of the two banks' data at the channel's
+  end by the gap, in a region about 96 um long; the SRAMs' output wires to
+  them lie inside the bank's read cycle.
+- The reader's return end (its four-word return buffer, the link page, the
+  link flag, the write pointer and the count) and the crossbar's merge of
+  the four channels stand in a box of about 127 um square at the gap's
+  centre, at the height of the bank columns' middle. The box is five
+  columns: two of the buffer's entries, the merge and link registers, and
+  the other two entries, each entry with its write select gates.
+- The crossbar's request registers of the upper four banks stand in a band
+  across the gap above the box, those of the lower four in a band below it.
+- The repair's buffer trees inside these regions stand at their loads'
+  centres and join their loads' regions; the placer's own buffers there are
+  taken out after global placement.
+
+The floorplan record gives both stages of every bank. A band of eight rows at the lane channel's
 entry, under the channel and the lanes' inner corners, holds no cell during
 placement, so that the lanes' input wires, which come in under the lanes
 from the dispatcher, enter the channel at its mouth with room to turn. The
