@@ -632,6 +632,17 @@ release-pictures:
 	  PICTURE_PIXELS=480 PICTURE_AREA="$(FIELD_AREA)" PICTURE_HIGHLIGHT="spare_17_*" \
 	  QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_splash scripts/change_picture.tcl
 
+# Picture of release 2.0's read stages
+# doc/r2_read_stages.png shows the crossbar gap between the bank columns'
+# channels, with the stations' read data registers and the reader's
+# registers highlighted (run record Release 2.0, run 6).
+R2_STAGES_AREA ?= 1200 680 1820 1300
+r2-stages-picture:
+	PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(R2_FINAL)/6_final.def PICTURE_PNG=$(abspath doc/r2_read_stages.png) \
+	  PICTURE_PIXELS=480 PICTURE_AREA="$(R2_STAGES_AREA)" \
+	  PICTURE_HIGHLIGHT="gen_bank*u_bank_station.rdata* u_reorder_reader.* u_bank_crossbar.bank_req_*" \
+	  QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_splash scripts/change_picture.tcl
+
 # Hand-off views
 # The chip's GDS, abstract, timing views, netlist and constraints by mode,
 # the lane's views, the sign-off run's parasitics and the pad list, each read
@@ -649,7 +660,7 @@ PARASITICS := $(foreach corner,$(HANDOFF_CORNERS),$(RELEASE_SIGNOFF)/parasitics/
 HANDOFF_FILES := $(TOP).gds $(TOP).lef $(TOP).v pads.csv $(LANE).gds $(LANE).lef $(LANE).v \
   $(foreach corner,$(HANDOFF_CORNERS),$(TOP)_$(corner).lib $(TOP)_$(corner).spef $(LANE)_$(corner).lib) \
   $(foreach mode,$(HANDOFF_MODES),$(TOP)_$(mode).sdc)
-.PHONY: handoff handoff-views handoff-check pad-page picture change-picture release-pictures
+.PHONY: handoff handoff-views handoff-check pad-page picture change-picture release-pictures r2-stages-picture
 
 handoff: $(RELEASE_BUILD)
 	$(MAKE) --no-print-directory handoff-views

@@ -224,11 +224,11 @@ something.
    * - r2-6
      - eudialyte (release 2.0)
      - return stages: station output regions, return stages' box, request
-       bands and settled buffer trees; sign-off with ``--only``
+       bands and settled buffer trees; sign-off with ``--only``, no DRC
      - +0.405 (func)
      - 0
      - +0.108
      - 0 at the first and last route
-     - not run
+     - not run (LVS clean)
      - 759,925
      - Release 2.0, run 6

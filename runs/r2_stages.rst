@@ -85,6 +85,17 @@ new pre-legalization hook ``flow/scripts/r2/legalize.tcl``:
 The gap outside the box and the bands keeps the channel density, as
 before. No other hook, constraint or setting changed.
 
+.. image:: ../doc/r2_read_stages.png
+   :width: 480
+   :alt: The crossbar gap between the bank columns, 1,200 to 1,820 by 680 to
+         1,300 um, with the stations' read data registers at the four
+         channel ends, the request bands above and below, and the return
+         stages' box of five columns at the centre highlighted
+
+``make r2-stages-picture`` draws it from this run's final layout, cells
+alone, with the stations' read data registers, the reader's registers and
+the crossbar's request registers highlighted.
+
 Trials
 ------
 
@@ -225,16 +236,34 @@ Results
    * - hold, worst of every mode and corner
      - +0.108 ns
      - +0.118 ns
+   * - static IR drop, worst
+     - 1.15% (13.7 mV)
+     - 1.64% (19.7 mV)
+   * - power at the typical corner, the workload
+     - 117.2 mW
+     - 117.3 mW
    * - placed cells, cell area
      - 41,856, 759,925 um2
      - 41,104, 757,839 um2
+   * - LVS
+     - clean
+     - clean
 
-The timing and cell figures come from a sign-off run of this layout with
-``--only``, which left out the bench, coverage, mutants, DRC and the
-record: 23 checks passed. Its LVS and levels checks failed there because the
-build's lane sign-off had not judged the lane's GDS as ``make r2-gds``
-streamed it again; goals failed because the bench, which gives one of its
-figures, was left out.
+The sign-off figures come from three runs of the sign-off command with
+``--only`` on this layout, none of them with DRC or the record:
+
+- every check but the bench, coverage, mutants, DRC and the record: 23
+  passed, every timing check among them. LVS and levels failed there
+  because the build's lane sign-off had not judged the lane's GDS as
+  ``make r2-gds`` streamed it again.
+- after ``make signoff-lane`` (SIGNOFF PASS), the bench, LVS and levels:
+  all passed.
+- the bench, gate simulation, power, IR drop, size, grid and routing, so
+  that power and IR drop have the bench's activity: all passed.
+
+The goals check failed in each part, since each lacked a figure that
+another part measured: the die's area, 6,517,809 um2 as before, or the
+bench's samples per kilocycle, 1000.
 
 The closest internal setup paths are now the SRAMs' outputs into the
 stations' read data registers, at +0.866 ns after placement: the registers
@@ -245,6 +274,7 @@ What failed or was not run
 
 - The recorded run of release 2.0 signed off the layout of runs 2 to 5, not
   this one. This layout has not had a recorded run.
-- The full sign-off of this layout, with DRC, LVS and the bench, is in the
-  runs table when it has run; until then only the partial run above stands.
-- Power and IR drop are not compared: the partial run had no bench activity.
+- DRC has not been run on this layout, and no single sign-off run has
+  judged it whole.
+- Coverage and the mutants read the RTL, which this run leaves as it was;
+  they were not run again.
