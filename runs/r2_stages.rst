@@ -245,12 +245,12 @@ Results
    * - placed cells, cell area
      - 41,856, 759,925 um2
      - 41,104, 757,839 um2
-   * - LVS
-     - clean
-     - clean
+   * - DRC, LVS
+     - 0, clean
+     - 0, clean
 
-The sign-off figures come from three runs of the sign-off command with
-``--only`` on this layout, none of them with DRC or the record:
+The sign-off figures come from four runs of the sign-off command with
+``--only`` on this layout, none of them with the record:
 
 - every check but the bench, coverage, mutants, DRC and the record: 23
   passed, every timing check among them. LVS and levels failed there
@@ -260,6 +260,8 @@ The sign-off figures come from three runs of the sign-off command with
   all passed.
 - the bench, gate simulation, power, IR drop, size, grid and routing, so
   that power and IR drop have the bench's activity: all passed.
+- DRC of the GDS with seal ring and fill (2,400 s at 4 threads), antenna,
+  placement and macros: all passed.
 
 The goals check failed in each part, since each lacked a figure that
 another part measured: the die's area, 6,517,809 um2 as before, or the
@@ -274,7 +276,7 @@ What failed or was not run
 
 - The recorded run of release 2.0 signed off the layout of runs 2 to 5, not
   this one. This layout has not had a recorded run.
-- DRC has not been run on this layout, and no single sign-off run has
-  judged it whole.
+- No single sign-off run has judged this layout whole, and it has no
+  recorded run.
 - Coverage and the mutants read the RTL, which this run leaves as it was;
   they were not run again.
