@@ -16,13 +16,13 @@ Spare cells are part of the base layers, placed with the design before the
 clock tree, with their inputs on tie cells and their outputs open, so that a
 later change can be made in metal alone.
 
-Figures on this page come from the development sign-off run on release
-2.0's final layout, which ``make r2-gds`` built from commit 00ed7e7 (run
-record Release 2.0, run 5; a clean checkout of commit 0180ed5 rebuilt the
-same layout byte for byte), and from the read-back of the views built from
-that layout and run. That run is not a recorded run. The recorded
-run of ``make signoff`` from a clean checkout is still to be made for release
-2.0.
+Figures on this page come from the recorded run of ``make signoff`` from a
+clean checkout of commit c176256, release 2.0, and from the read-back of the
+views that ``make handoff-views`` built in the same build. Its release 2.0
+figures equal those of the development run of run record Release 2.0, run 5,
+in every figure but the simulator's time. Commit 8b034e3, after the release,
+places the bank read stages again (run record Release 2.0, run 6); these
+views and figures are not of that layout, which has no recorded run yet.
 
 Changes from release 1.2
 ------------------------
@@ -162,9 +162,8 @@ parasitics. It also reads the two abstracts on their own in a wrapper that
 joins every pin to a port, and times both. KLayout reads both GDS files and
 finds the top cell and the four lanes in the chip. Any fault stops make.
 
-On the views of the development sign-off run (run record Release 2.0, run 5),
-the read-back printed the following and ended with ``PASS handoff-check: 10
-steps``.
+On the views of the recorded run of commit c176256, the read-back printed
+the following and ended with ``PASS handoff-check: 10 steps``.
 
 .. list-table::
    :header-rows: 1
@@ -478,7 +477,7 @@ the response out while the next pattern goes in.
 Power
 -----
 
-In the development sign-off run (run record Release 2.0, run 5), the workload
+In the recorded sign-off run of commit c176256, the workload
 (a 1,024 x 24 frame of full-range noise at 80 Msps) took 117.3 mW at the
 typical corner, 54.4 mW of it in the pads, and 43.97 uJ over its 374.8 us. The
 spare cells add no power beyond their leakage, since none of them switches.
@@ -505,12 +504,12 @@ TopMetal1 and TopMetal2 straps cross it.
 Open items
 ----------
 
-Release 2.0 is not signed off. The development sign-off run (run record
-Release 2.0, run 5) gave SIGNOFF FAIL, with 29 checks passed, DRC clean with
-the seal ring and fill, and LVS matched. Its record check failed, because no
-recorded figures of release 2.0 exist until the recorded run from a clean
-checkout is made. Its mutant score stands open, as at releases 1.0 to 1.2. The
-coder lane's run in the same build gave SIGNOFF PASS. These items are open.
+Release 2.0 is not signed off. The recorded sign-off run of commit c176256
+gave SIGNOFF OPEN, with 29 checks passed, DRC clean with the seal ring and
+fill, and LVS matched; its mutant score stands open, as at releases 1.0 to
+1.2. The release run of the same build gave SIGNOFF FAIL on the mutant
+score alone, with 30 checks passed. The coder lane's recorded and release
+runs gave SIGNOFF PASS. These items are open.
 
 .. list-table::
    :header-rows: 1
@@ -518,9 +517,6 @@ coder lane's run in the same build gave SIGNOFF PASS. These items are open.
 
    * - item
      - figure
-   * - recorded run
-     - not yet made for release 2.0, so the figures on this page are those of
-       a development run
    * - mutants caught at the chip
      - 25 of 30 (83.3%) against a bar of 26 (85%), and 18 of 20 in control.
        The five survivors change nothing that a pin shows.
@@ -529,7 +525,9 @@ coder lane's run in the same build gave SIGNOFF PASS. These items are open.
        the reader's capture register, against one wire stage of at most
        0.8 mm. The request stages are 471 to 793 um, and every bank's read
        latency is 5 cycles on RTL and on the routed netlist, as the
-       Floorplan record gives.
+       Floorplan record gives. The layout after commit 8b034e3 (run record
+       Release 2.0, run 6) routes every return stage at 651 to 746 um and
+       every request stage at 451 to 632 um; it has no recorded run yet.
    * - cells
      - 44,281 in all (30,559 at the top, 610 spares and 3,278 in each lane)
        against about 30,000 planned

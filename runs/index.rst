@@ -221,14 +221,25 @@ something.
      - 0
      - 757,839
      - Release 2.0, run 5
+   * - r2-5r
+     - eudialyte (release 2.0)
+     - recorded sign-off of commit c176256 with every configuration, then
+       release runs
+     - +0.352 (func)
+     - 0
+     - +0.118
+     - as r2-3
+     - 0
+     - 757,839
+     - Release 2.0, run 5
    * - r2-6
      - eudialyte (release 2.0)
      - return stages: station output regions, return stages' box, request
-       bands and settled buffer trees; sign-off with ``--only``, no DRC
+       bands and settled buffer trees; sign-off in four parts with ``--only``
      - +0.405 (func)
      - 0
      - +0.108
      - 0 at the first and last route
-     - not run (LVS clean)
+     - 0 (LVS clean)
      - 759,925
      - Release 2.0, run 6

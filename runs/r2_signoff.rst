@@ -6,9 +6,8 @@ development build: ``make signoff-lane`` and then ``make signoff-r2`` at 8
 threads, on the layout that ``make r2-gds`` built from commit 00ed7e7. A
 clean checkout of commit 0180ed5, which only fixes the core's side at the
 value that the sizing gave, rebuilt the same DEF and netlist byte for byte.
-It is not the recorded run: ``make signoff`` with ``SIGNOFF_ARGS=--record``
-from a clean checkout, which runs every configuration, release 2.0 first, has
-not been made yet.
+The recorded run came later, from a clean checkout of commit c176256; its
+section below gives what it showed.
 
 Verdict
 -------
@@ -101,10 +100,39 @@ on release 2.0 given a release 1.x utilization row, and on release 1.2 given a
 2.0 row, each as it should (scripts of the demonstration in the development
 build, not in the repository).
 
+Recorded run
+------------
+
+A clean checkout of commit c176256 ran ``make signoff`` with
+``SIGNOFF_ARGS=--record`` and ``NUM_CORES=8`` on 26 December 2026: release
+2.0 from RTL to GDS with the lane, the field change check, the floorplan
+check on release 2.0, the sign-off command on the lane and on release 2.0,
+the own checks on release 2.0, and then releases 1.0, 1.1, the spare base
+and 1.2 as before, with the own checks on release 1.2 and the scan checks on
+the spare base.
+
+- The lane gives SIGNOFF PASS, release 2.0 SIGNOFF OPEN with 29 checks
+  passed and the mutant score open, as in the development run. Every figure
+  of release 2.0 in its report equals the development run's above but the
+  simulator's time.
+- Releases 1.0, 1.1, the spare base and 1.2 each give SIGNOFF OPEN on the
+  mutant score alone, as in their own recorded runs, and their rows of
+  ``runs/signoff.csv``, with the lane's, came out unchanged. Release 2.0's
+  rows are new.
+- The own checks pass on release 2.0 but the floorplan record, which holds
+  the eight return stages open at the figures above, as listed. On release
+  1.2 they pass or stand open as listed: its bank stages, its global route
+  overflow and its starting utilization. The scan checks pass on the spare
+  base. ``make signoff`` ended with exit status 0.
+
+``signoff run --release`` in the same build: the lane gives SIGNOFF PASS,
+28 checks; release 2.0 gives SIGNOFF FAIL on the mutant score alone, with
+30 checks passed, DRC and the record among them. ``make handoff-views``
+there built the hand-off views, whose read-back passes.
+
 What failed or was not run
 --------------------------
 
-- ``record``, as above, and the recorded run of ``make signoff`` itself.
-- ``signoff run --release`` on the lane and on release 2.0 has not been run;
-  it comes after the recorded run.
-- The return stages miss the 0.8 mm of one stage (run 2).
+- The mutant score, as above.
+- The return stages miss the 0.8 mm of one stage (run 2) in this layout.
+  Run 6 places them again after this release.
