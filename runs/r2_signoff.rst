@@ -125,6 +125,22 @@ the spare base.
   overflow and its starting utilization. The scan checks pass on the spare
   base. ``make signoff`` ended with exit status 0.
 
+The run took 310 minutes. Its verdicts, then those of the release runs:
+
+::
+
+  SIGNOFF PASS coder_lane: 27 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults, record
+  SIGNOFF OPEN eudialyte_r2 (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, faults, record
+  SIGNOFF OPEN eudialyte (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, faults, record
+  SIGNOFF OPEN eudialyte_eco (not signed off): 30 passed; open: mutants; not applicable: rebuilt, faults, record
+  SIGNOFF OPEN eudialyte_spares (not signed off): 30 passed; open: mutants; not applicable: rebuilt, faults, record
+  SIGNOFF OPEN eudialyte_metal (not signed off): 30 passed; open: mutants; not applicable: rebuilt, faults, record
+
+  SIGNOFF PASS coder_lane: 28 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults
+  SIGNOFF FAIL eudialyte_r2 (not signed off): 30 passed; failed: mutants; not applicable: frozen, rebuilt, faults
+    fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 1 set aside)
+    PASS drc 3 of 3, lvs 27 of 27, equiv 6 of 6, gatesim 24 of 24, goals 2 of 2, record 18 of 18
+
 ``signoff run --release`` in the same build: the lane gives SIGNOFF PASS,
 28 checks; release 2.0 gives SIGNOFF FAIL on the mutant score alone, with
 30 checks passed, DRC and the record among them. ``make handoff-views``
