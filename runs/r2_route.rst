@@ -64,21 +64,28 @@ Congestion map
 --------------
 
 ``make r2-congestion-map`` draws ``runs/r2_congestion.png`` from the route
-guides of commit 00ed7e7's global route over its placed design: the larger
-of each gcell's vertical and horizontal demand over the open layers'
-capacity, blue at zero through green and yellow to red at one and over, with
-the macros outlined in white.
-The script counts a guide that spans two gcells or more as a wire; its demand
-totals lie within 0.2% of the router's. It takes no blockage off, so the
-SRAMs' Metal5 stripes show against a full gcell.
+guides of a global route over its placed design: the larger of each gcell's
+vertical and horizontal demand over the open layers' capacity, blue at zero
+through green and yellow to red at one and over, with the macros outlined in
+white. The script counts a guide that spans two gcells or more as a wire; its
+demand totals lie within 0.2% of the router's. It takes no blockage off, so
+the SRAMs' Metal5 stripes show against a full gcell.
+
+The committed map is drawn from the global route of run 6 (commit 8b034e3,
+run record Release 2.0, run 6), the layout of release 2.0's final
+arrangement, in the development build, whose final layout matches that
+commit's byte for byte.
 
 .. image:: r2_congestion.png
    :width: 600
 
-The map shows no gcell over its capacity and 768 over 0.9. The busiest places
-are the gap beside bank 1 and beside bank 2, where the read stages' region
-meets the rest of the gap, the level-2 store's channel, the strip between the
-level-1 stores and the west bank column, and the bank channels' ends.
+The map shows no gcell over its capacity and 406 over 0.9; the peak, a ratio
+of 1.000, is the gcell at 820.8, 806.4 um, by the east edge of a west-side
+level-1 store. The other busy places are the lane channel's lower end where
+it meets the crossbar gap, the gap beside the upper banks, and the bank
+channels' ends. The map of commit 00ed7e7, before run 6, showed no gcell over
+its capacity and 768 over 0.9, the busiest at the gap beside banks 1 and 2,
+where the read stages' region of that run met the rest of the gap.
 
 What failed or was not run
 --------------------------
