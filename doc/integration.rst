@@ -17,12 +17,10 @@ clock tree, with their inputs on tie cells and their outputs open, so that a
 later change can be made in metal alone.
 
 Figures on this page come from the recorded run of ``make signoff`` from a
-clean checkout of commit c176256, release 2.0, and from the read-back of the
-views that ``make handoff-views`` built in the same build. Its release 2.0
-figures equal those of the development run of run record Release 2.0, run 5,
-in every figure but the simulator's time. Commit 8b034e3, after the release,
-places the bank read stages again (run record Release 2.0, run 6); these
-views and figures are not of that layout, which has no recorded run yet.
+clean checkout of commit f57fd0c, release 2.0, and from the read-back of the
+views that ``make handoff-views`` built in the same build. Its final layout
+is byte for byte that of the development runs of run record Release 2.0,
+run 6, which placed the bank read stages within one wire stage.
 
 Changes from release 1.2
 ------------------------
@@ -162,7 +160,7 @@ parasitics. It also reads the two abstracts on their own in a wrapper that
 joins every pin to a port, and times both. KLayout reads both GDS files and
 finds the top cell and the four lanes in the chip. Any fault stops make.
 
-On the views of the recorded run of commit c176256, the read-back printed
+On the views of the recorded run of commit f57fd0c, the read-back printed
 the following and ended with ``PASS handoff-check: 10 steps``.
 
 .. list-table::
@@ -176,21 +174,21 @@ the following and ended with ``PASS handoff-check: 10 steps``.
        Liberty views, as in the netlists, supplies IOVDD, IOVSS, VDD and VSS
        at the chip and VDD and VSS at the lane
    * - chip netlist
-     - 41,192 cells, 4 of them lanes and 72 pad cells, 54 ports
+     - 41,944 cells, 4 of them lanes and 72 pad cells, 54 ports
    * - parasitics
-     - no loaded net unannotated at any corner, 513 port or unloaded nets
+     - no loaded net unannotated at any corner, 561 port or unloaded nets
        left out (the spare cells' open outputs among them), no name unknown
        to the netlist
    * - worst setup slack, functional mode
-     - +0.352 ns at slow, at ``pix_data[0]``, and +0.536 ns at typical and
-       +0.433 ns at fast, each at ``link_data[15]``
+     - +0.555 ns at slow, +0.469 ns at typical and +0.405 ns at fast, each
+       at ``link_data[15]``
    * - worst hold slack, functional mode
-     - +0.359 ns at slow, +0.216 ns at typical, +0.118 ns at fast
+     - +0.344 ns at slow, +0.212 ns at typical, +0.108 ns at fast
    * - abstracts
      - the chip 2,553 x 2,553 um with 58 pins, the lane 278.49 x 278.49 um
        with 178 pins, every pin joined in the wrapper
    * - GDS
-     - one top cell ``eudialyte`` of 291 cells spanning the die, with
+     - one top cell ``eudialyte`` of 292 cells spanning the die, with
        ``coder_lane`` placed four times, and one top cell ``coder_lane``
 
 The figures of all three corners equal those of the chip's sign-off run.
@@ -337,33 +335,33 @@ mode against the figures above, with the sign-off run's parasitics.
      - setup, fast
      - hold, fast
    * - pixel input
-     - +0.352 ns
-     - +3.608 ns
-     - +4.106 ns
-     - +2.063 ns
+     - +0.663 ns
+     - +2.686 ns
+     - +4.255 ns
+     - +1.647 ns
    * - link output
-     - +0.682 ns
-     - +0.889 ns
-     - +0.433 ns
-     - +2.071 ns
+     - +0.555 ns
+     - +0.929 ns
+     - +0.405 ns
+     - +2.093 ns
    * - status
-     - +3.500 ns
-     - +6.588 ns
-     - +8.295 ns
-     - +2.562 ns
+     - +2.798 ns
+     - +6.739 ns
+     - +8.065 ns
+     - +2.544 ns
    * - ``link_ready`` to its synchronizer, within one core period
-     - +3.293 ns
+     - +3.348 ns
      - not timed
-     - +6.476 ns
+     - +6.512 ns
      - not timed
    * - ``rst_n`` into the chip, within one core period
-     - +5.776 ns
+     - +7.195 ns
      - not timed
-     - +7.504 ns
+     - +8.082 ns
      - not timed
 
-The pixel input ``pix_data[0]`` is the chip's worst setup path at the slow
-corner, and the link outputs are its worst at the fast corner.
+The link output ``link_data[15]`` is the chip's worst setup path at both
+corners.
 
 Resets and the first access
 ---------------------------
@@ -477,20 +475,21 @@ the response out while the next pattern goes in.
 Power
 -----
 
-In the recorded sign-off run of commit c176256, the workload
-(a 1,024 x 24 frame of full-range noise at 80 Msps) took 117.3 mW at the
-typical corner, 54.4 mW of it in the pads, and 43.97 uJ over its 374.8 us. The
+In the recorded sign-off run of commit f57fd0c, the workload
+(a 1,024 x 24 frame of full-range noise at 80 Msps) took 117.2 mW at the
+typical corner, 54.2 mW of it in the pads, and 43.93 uJ over its 374.8 us. The
 spare cells add no power beyond their leakage, since none of them switches.
 That figure counts each lane at the activity of the lane's own bench, 3.49 mW
 a lane, which is an upper bound for a lane on the workload.
 
-The static IR drop on the core grid was 1.64% (19.7 mV) on VDD and 1.26%
-(15.1 mV) on VSS, with the real supply pads as the only sources, against a
-limit of 2.5%. Both peaks lie in the crossbar gap, near (1,512, 881) um, whose
-short rows the grid feeds from one column of via stacks at each edge of the
-gap. Every supply segment stayed under its DC electromigration limit, at worst
-0.678 of it on a Metal1 rail in the same place and 0.523 of it on a TopMetal1
-strap at the north-west of the ring. The coder lane's own sign-off run gave
+The static IR drop on the core grid was 1.15% (13.7 mV) on VDD and 0.96%
+(11.5 mV) on VSS, with the real supply pads as the only sources, against a
+limit of 2.5%. Both peaks lie in the crossbar gap, near (1,534, 934) um and
+(1,648, 930) um, whose short rows the grid feeds from one column of via
+stacks at each edge of the gap. Every supply segment stayed under its DC
+electromigration limit, at worst 0.521 of it on a TopMetal1 strap at the
+north-west of the ring and 0.421 of it on a Metal1 rail in the crossbar gap
+at (1,618, 1,206) um. The coder lane's own sign-off run gave
 3.49 mW on its bench, 0.042% of drop and at worst 0.061 of the
 electromigration limit, on Metal1.
 
@@ -504,7 +503,7 @@ TopMetal1 and TopMetal2 straps cross it.
 Open items
 ----------
 
-Release 2.0 is not signed off. The recorded sign-off run of commit c176256
+Release 2.0 is not signed off. The recorded sign-off run of commit f57fd0c
 gave SIGNOFF OPEN, with 29 checks passed, DRC clean with the seal ring and
 fill, and LVS matched; its mutant score stands open, as at releases 1.0 to
 1.2. The release run of the same build gave SIGNOFF FAIL on the mutant
@@ -520,14 +519,6 @@ runs gave SIGNOFF PASS. These items are open.
    * - mutants caught at the chip
      - 25 of 30 (83.3%) against a bar of 26 (85%), and 18 of 20 in control.
        The five survivors change nothing that a pin shows.
-   * - return stage of each bank read
-     - 1,228 to 2,097 um routed, from the station's read data register to
-       the reader's capture register, against one wire stage of at most
-       0.8 mm. The request stages are 471 to 793 um, and every bank's read
-       latency is 5 cycles on RTL and on the routed netlist, as the
-       Floorplan record gives. The layout after commit 8b034e3 (run record
-       Release 2.0, run 6) routes every return stage at 651 to 746 um and
-       every request stage at 451 to 632 um; it has no recorded run yet.
    * - cells
      - 44,281 in all (30,559 at the top, 610 spares and 3,278 in each lane)
        against about 30,000 planned
@@ -535,4 +526,7 @@ runs gave SIGNOFF PASS. These items are open.
 Release 1.2's open items of starting utilization and global routing do not
 apply to release 2.0. Its outline comes from the 52% starting utilization,
 and its global route ends without overflow, as the release 2.0 run records
-give.
+give. Every bank's read now keeps to one wire stage each way: the request
+stages are 451 to 632 um and the return stages 651 to 746 um, routed, with
+a read latency of 5 cycles on the RTL and on the routed netlist, as the
+Floorplan record gives.

@@ -243,3 +243,14 @@ something.
      - 0 (LVS clean)
      - 759,925
      - Release 2.0, run 6
+   * - r2-6r
+     - eudialyte (release 2.0)
+     - recorded sign-off of commit f57fd0c, the run 6 layout, with every
+       configuration, then release runs
+     - +0.405 (func)
+     - 0
+     - +0.108
+     - 0 at the first and last route
+     - 0
+     - 759,925
+     - Release 2.0, run 5

@@ -6,8 +6,10 @@ development build: ``make signoff-lane`` and then ``make signoff-r2`` at 8
 threads, on the layout that ``make r2-gds`` built from commit 00ed7e7. A
 clean checkout of commit 0180ed5, which only fixes the core's side at the
 value that the sizing gave, rebuilt the same DEF and netlist byte for byte.
-The recorded run came later, from a clean checkout of commit c176256; its
-section below gives what it showed.
+Two recorded runs came later: one from a clean checkout of commit c176256,
+with this layout, and the one that states release 2.0, from a clean
+checkout of commit f57fd0c, with the layout of run 6 (run record Release
+2.0, run 6). Their sections below give what each showed.
 
 Verdict
 -------
@@ -100,8 +102,8 @@ on release 2.0 given a release 1.x utilization row, and on release 1.2 given a
 2.0 row, each as it should (scripts of the demonstration in the development
 build, not in the repository).
 
-Recorded run
-------------
+Recorded run of commit c176256
+------------------------------
 
 A clean checkout of commit c176256 ran ``make signoff`` with
 ``SIGNOFF_ARGS=--record`` and ``NUM_CORES=8`` on 26 December 2026: release
@@ -146,9 +148,85 @@ The run took 310 minutes. Its verdicts, then those of the release runs:
 30 checks passed, DRC and the record among them. ``make handoff-views``
 there built the hand-off views, whose read-back passes.
 
+Recorded run of commit f57fd0c, release 2.0
+-------------------------------------------
+
+A clean checkout of commit f57fd0c, whose release 2.0 layout is that of run
+6, ran ``make signoff`` with ``SIGNOFF_ARGS=--record`` and ``NUM_CORES=8``
+on 26 December 2026, in the same order as above. Its final DEF of release
+2.0 is byte for byte that of the development build of run 6.
+
+- The lane gives SIGNOFF PASS, release 2.0 SIGNOFF OPEN with 29 checks
+  passed and the mutant score open, the die goal and DRC with seal ring and
+  fill among the passes.
+- Releases 1.0, 1.1, the spare base and 1.2 each give SIGNOFF OPEN on the
+  mutant score alone, as in their own recorded runs, and their rows of
+  ``runs/signoff.csv``, with the lane's, came out unchanged. Release 2.0's
+  rows changed from those of commit c176256 in cell area, hold and setup
+  slack, power and wire length, as the run 6 layout gives.
+- The own checks pass on release 2.0, the floorplan record among them, with
+  every bank's request stage at 451 to 632 um, every return stage at 651 to
+  746 um and the read latency at 5 cycles on RTL and routed netlist. On
+  release 1.2 they pass or stand open as listed. The scan checks pass on the
+  spare base.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - commit f57fd0c (run 6 layout)
+     - commit c176256 (runs 2 to 5)
+   * - setup, functional mode, slow / typical / fast
+     - +0.555 / +0.469 / +0.405 ns
+     - +0.352 / +0.536 / +0.433 ns
+   * - hold, functional mode, slow / typical / fast
+     - +0.344 / +0.212 / +0.108 ns
+     - +0.359 / +0.216 / +0.118 ns
+   * - setup and hold, shift and capture modes, worst
+     - +5.803 ns, +0.108 ns
+     - +6.505 ns, +0.118 ns
+   * - static IR drop, worst
+     - 1.15% (13.7 mV), in the crossbar gap
+     - 1.64% (19.7 mV), in the crossbar gap
+   * - DC electromigration, worst of the limit
+     - 0.521, a TopMetal1 strap at the ring's north-west
+     - 0.678, a Metal1 rail in the crossbar gap
+   * - power at the typical corner, the workload
+     - 117.2 mW, 43.9 uJ
+     - 117.3 mW, 44.0 uJ
+   * - placed cells, standard-cell area
+     - 41,856, 759,925 um2
+     - 41,104, 757,839 um2
+   * - wire length
+     - 3.04 m
+     - 3.16 m
+   * - clock skew at the registers, latency
+     - 0.708 ns, 1.843 ns
+     - 0.729 ns, 1.921 ns
+   * - request stages; return stages
+     - 451 to 632 um; 651 to 746 um
+     - 471 to 793 um; 1,228 to 2,097 um
+
+The release runs in the same build, ``signoff run --release`` on the lane
+and on release 2.0, gave:
+
+::
+
+  SIGNOFF PASS coder_lane: 28 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults
+  SIGNOFF FAIL eudialyte_r2 (not signed off): 30 passed; failed: mutants; not applicable: frozen, rebuilt, faults
+    fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 1 set aside)
+    PASS drc 3 of 3, lvs 27 of 27, equiv 6 of 6, gatesim 24 of 24, goals 2 of 2, record 18 of 18
+
+``make handoff-views RELEASE=2.0`` there built the hand-off views, whose
+read-back ends ``PASS handoff-check: 10 steps``; the pad list it wrote is
+the committed one, unchanged.
+
 What failed or was not run
 --------------------------
 
 - The mutant score, as above.
-- The return stages miss the 0.8 mm of one stage (run 2) in this layout.
-  Run 6 places them again after this release.
+- The return stages miss the 0.8 mm of one stage (run 2) in the layout of
+  runs 2 to 5 and of commit c176256. Run 6 places them again, and the
+  recorded run of commit f57fd0c measures every stage of that layout within
+  0.8 mm.

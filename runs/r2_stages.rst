@@ -5,8 +5,9 @@ The figures come from ``make r2-gds`` in the development build, 4 threads,
 with the placement hooks of this run, and from the floorplan record and the
 own checks on its final layout. A second build of the same hooks, after
 their comments were edited, gave the same placed and final DEF byte for
-byte. The layout of runs 2 to 5, which the recorded run of release 2.0
-signed off, is the starting point.
+byte. The layout of runs 2 to 5, which the recorded run of commit c176256
+measured, is the starting point. This layout is release 2.0's, at commit
+f57fd0c.
 
 Cause
 -----
@@ -274,9 +275,10 @@ stand up to 400 um from the farthest output pin.
 What failed or was not run
 --------------------------
 
-- The recorded run of release 2.0 signed off the layout of runs 2 to 5, not
-  this one. This layout has not had a recorded run.
-- No single sign-off run has judged this layout whole, and it has no
-  recorded run.
+- The sign-off figures above come from runs in four parts, none of which
+  could judge the goals. The recorded run of commit f57fd0c later judged
+  this layout whole, with its final DEF byte for byte that of this build,
+  and gave the same figures, the goals passing (run record Release 2.0,
+  run 5, recorded run of commit f57fd0c).
 - Coverage and the mutants read the RTL, which this run leaves as it was;
   they were not run again.
