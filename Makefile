@@ -485,6 +485,14 @@ floorplan-check:
 	SCAN_BLOCK_LENGTH=$$(awk '/^chain/ {print $$4}' $(LANE_RESULTS)/scan_chains.txt) \
 	$(OPENROAD_EXE) -exit -no_splash scripts/check_floorplan.tcl
 
+# The floorplan check on bad inputs: release 2.0's layout without one
+# release field tie, release 2.0 given release 1.2's utilization row, and
+# release 1.2 given that row keyed to release 2.0. Each must fail.
+.PHONY: floorplan-check-cases
+floorplan-check-cases:
+	FC_WORK=$(abspath build/checks/floorplan_cases) FC_R2_DB=$(R2_FINAL)/6_final.odb \
+	FC_R12_DB=$(FIELD_RESULTS)/6_final.odb tests/floorplan_cases/run.sh
+
 # Own sign-off scripts
 # Run alone, each check reads the release 1.0 chip unless it is given its
 # files: CHIP_NETLIST and LANE_NETLIST (else the last stage that each level
