@@ -49,7 +49,7 @@ Changes from release 1.2
      - 0x20, from eight tie cells of its own
    * - spare cells
      - 555, added to the routed chip by a change in every layer
-     - 610 in 34 clusters, part of the base layers
+     - 678 in 38 clusters, part of the base layers
    * - scan chains
      - 2,293 to 2,309 flip-flops
      - 2,297 or 2,298 flip-flops
@@ -115,8 +115,8 @@ tighter than the constraints.
 
 The netlist holds every cell that has a signal pin, the antenna diodes and the
 supply pads included, and leaves out fill, decap and tap cells, the corner
-cells and the bond pads. It holds the 610 spare cells in clusters
-``spare_00`` to ``spare_33``, of which ``spare_04`` is the cluster of 49 cells
+cells and the bond pads. It holds the 678 spare cells in clusters
+``spare_00`` to ``spare_37``, of which ``spare_10`` is the cluster of 49 cells
 at the framer's word stage. Bit N of the release field is the tie cell
 ``u_output_framer.u_release_field.gen_bit[N].gen_tie.u_tie``. Each constraint
 file stands alone. The files that a mode's constraints take in are copied
@@ -456,7 +456,7 @@ is ``scan_in[i]`` itself, and goes on through the top's flip-flops to
 ``scan_out[i]``. A lockup latch (``sg13g2_dllrq_1``, transparent while its
 clock is low) sits wherever a chain passes from one clock tree to another, and
 adds no shift cycle. The chains hold all 7,145 flip-flops of the top and the
-511 of each lane. The 34 spare scan flip-flops stand outside the chains, with
+511 of each lane. The 38 spare scan flip-flops stand outside the chains, with
 clock, scan enable, reset and data on tie cells, so they neither shift nor
 capture. The shift simulation of release 2.0's routed netlists passed on all
 four chains at 50 MHz, and sign-off timed the shift and capture modes with at
@@ -520,7 +520,7 @@ runs gave SIGNOFF PASS. These items are open.
      - 25 of 30 (83.3%) against a bar of 26 (85%), and 18 of 20 in control.
        The five survivors change nothing that a pin shows.
    * - cells
-     - 44,281 in all (30,559 at the top, 610 spares and 3,278 in each lane)
+     - 44,349 in all (30,559 at the top, 678 spares and 3,278 in each lane)
        against about 30,000 planned
 
 Release 1.2's open items of starting utilization and global routing do not

@@ -882,8 +882,9 @@ spares from 2% of the top's logic cells.
    * - die
      - 2,553 um square (6,517,809 um2)
    * - starting utilization
-     - 52.01%, with the 610 spare cells in 34 clusters that the layout
-       places as planned
+     - 52.01%, with the 610 spare cells in 34 clusters that the sizing
+       plans; 52.04% in release 2.0's final layout, whose grid holds 678
+       spare cells in 38 clusters
 
 The north row binds the core. West to east it holds the west strip, a
 level-2 store, the passage, both lane columns and their channel, the lanes'
@@ -955,7 +956,10 @@ gap beside the banks and the mouth take the channel density.
 Spare clusters are part of the base layers. They are placed after global
 placement on a square grid from the framer's word stage, with the richer
 cluster at the word stage, and are legalized with the design before the
-clock tree. Decaps go in after them. Each of the release field's eight ties
+clock tree. The grid takes the coarsest pitch, in steps of 5 um, that holds
+at least the clusters that the sizing plans, and a cluster goes to every
+point of it: in release 2.0's final layout a 210 um pitch holds 38 clusters
+against the 34 planned, 678 cells in all. Decaps go in after them. Each of the release field's eight ties
 stands beside a spare tie of the other value from the word stage's cluster,
 so that a metal revision turns a bit by moving one connection.
 

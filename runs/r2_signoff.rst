@@ -99,8 +99,12 @@ request stages are 471 to 793 um.
 
 The floorplan check fails on a copy of the database with bit 5's tie removed,
 on release 2.0 given a release 1.x utilization row, and on release 1.2 given a
-2.0 row, each as it should (scripts of the demonstration in the development
-build, not in the repository).
+2.0 row, each as it should. ``make floorplan-check-cases`` runs these three
+cases and passes only when each one fails with its expected line; it was
+added after the recorded runs and ran in the development build on the run 6
+layout, whose final DEF equals the recorded run's, with every case refused.
+Its first run failed on the tie case itself, since the copy could not take
+out a tie held with ``dont_touch``, and said so.
 
 Recorded run of commit c176256
 ------------------------------
@@ -166,7 +170,12 @@ on 26 December 2026, in the same order as above. Its final DEF of release
   slack, power and wire length, as the run 6 layout gives.
 - The own checks pass on release 2.0, the floorplan record among them, with
   every bank's request stage at 451 to 632 um, every return stage at 651 to
-  746 um and the read latency at 5 cycles on RTL and routed netlist. On
+  746 um and the read latency at 5 cycles on RTL and routed netlist. The
+  floorplan check passes 20 of 20, its starting utilization at 52.04% with
+  the 678 spare cells of the layout's 38 clusters (run record Release 2.0,
+  run 6), the chains at 2,297 to 2,298 flip-flops with the 38 spare
+  flip-flops off them, and the release field at 0x20 from its eight
+  ties. On
   release 1.2 they pass or stand open as listed. The scan checks pass on the
   spare base.
 

@@ -231,6 +231,10 @@ Results
    * - floorplan and scan check
      - 20 of 20
      - 20 of 20
+   * - spares: grid pitch, clusters, cells; starting utilization in the
+       floorplan check
+     - 210 um, 38, 678; 52.04%
+     - 205 um, 34, 610; 52.01%
    * - setup, worst of every mode and corner
      - +0.405 ns (func, fast)
      - +0.352 ns (func, slow)
@@ -267,6 +271,17 @@ The sign-off figures come from four runs of the sign-off command with
 The goals check failed in each part, since each lacked a figure that
 another part measured: the die's area, 6,517,809 um2 as before, or the
 bench's samples per kilocycle, 1000.
+
+The spare grid changed with the framer's placement. The word stage's point
+moved from (1,444.2, 693.6) um to (1,533.6, 633.1) um, and the coarsest
+pitch that holds the 34 clusters that the sizing plans came out at 210 um
+with 38 points, against 205 um and 34 points before. A cluster goes to every
+point, so the layout holds 38 clusters, 678 spare cells and 38 spare
+flip-flops, and the floorplan check's starting utilization, which counts the
+spares from the layout, reads 52.04%, inside its band of 51.5 to 52.5%. The
+word stage's cluster, ``spare_10``, holds 49 cells within 31.1 um of its
+point, and each release field tie stands 1.9 um from its spare tie of the
+other value.
 
 The closest internal setup paths are now the SRAMs' outputs into the
 stations' read data registers, at +0.866 ns after placement: the registers
