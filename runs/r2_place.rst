@@ -97,9 +97,11 @@ What failed or was not run
 - The return stages miss the 0.8 mm of one stage, as above. Trial on an
   earlier layout: the merge gates in the read stages' region cut the worst
   from 2,359 to 1,805 um and bank 0's to 1,450 um, but left 40 gcell edges
-  over at global route.
+  over at global route. Run 6 (run record Release 2.0, run 6) closes them
+  at 651 to 746 um in the layout of release 2.0.
 - Placing the lane drivers' gates, which are most of the lanes' input drivers,
   or the crossbar's write queues, in regions of their own made global routing
   far worse (run 3).
-- The figures are from the development build; the recorded run is still to
-  come.
+- The figures are from the development build. The recorded run of commit
+  c176256 repeated this layout; release 2.0's recorded run, of commit
+  f57fd0c, has run 6's.

@@ -102,5 +102,6 @@ What failed or was not run
 
 - ``release_1`` and ``lane_edges`` do not fit the 52% outline; the table
   shows by how much.
-- The figures are from the development build. The recorded run of ``make
-  signoff`` from a clean checkout has not been made yet.
+- The figures are from the development build. The recorded runs of
+  commits c176256 and f57fd0c, from clean checkouts, printed the same
+  sizing: core 1,826.40 x 1,825.74 um, die 2,553 um, 52.01%.
