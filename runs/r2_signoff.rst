@@ -217,6 +217,17 @@ on 26 December 2026, in the same order as above. Its final DEF of release
      - 451 to 632 um; 651 to 746 um
      - 471 to 793 um; 1,228 to 2,097 um
 
+The run took 267 minutes and ended with exit status 0. Its verdicts:
+
+::
+
+  SIGNOFF PASS coder_lane: 27 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults, record
+  SIGNOFF OPEN eudialyte_r2 (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, faults, record
+  SIGNOFF OPEN eudialyte (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, faults, record
+  SIGNOFF OPEN eudialyte_eco (not signed off): 30 passed; open: mutants; not applicable: rebuilt, faults, record
+  SIGNOFF OPEN eudialyte_spares (not signed off): 30 passed; open: mutants; not applicable: rebuilt, faults, record
+  SIGNOFF OPEN eudialyte_metal (not signed off): 30 passed; open: mutants; not applicable: rebuilt, faults, record
+
 The release runs in the same build, ``signoff run --release`` on the lane
 and on release 2.0, gave:
 

@@ -62,19 +62,19 @@ eudialyte_metal,wire_length_um,2.94145e+06
 eudialyte_r2,bench_cycles,42940
 eudialyte_r2,bench_high_water_pages,107
 eudialyte_r2,bench_samples_per_kcycle,1000
-eudialyte_r2,cell_area_um2,757839
+eudialyte_r2,cell_area_um2,759925
 eudialyte_r2,core_area_um2,3.33453e+06
 eudialyte_r2,die_area_um2,6.51781e+06
 eudialyte_r2,excepted_endpoints,10768
 eudialyte_r2,exceptions,16
-eudialyte_r2,hold_slack_ns,0.117718
+eudialyte_r2,hold_slack_ns,0.107927
 eudialyte_r2,max_delays_ns,28.695
 eudialyte_r2,period_ns,8.695
-eudialyte_r2,power_mw,117.318
-eudialyte_r2,setup_slack_ns,0.35225
+eudialyte_r2,power_mw,117.224
+eudialyte_r2,setup_slack_ns,0.405342
 eudialyte_r2,synth_cells,30559
 eudialyte_r2,timed_endpoints,53388
-eudialyte_r2,wire_length_um,3.16198e+06
+eudialyte_r2,wire_length_um,3.03803e+06
 eudialyte_spares,bench_cycles,42940
 eudialyte_spares,bench_high_water_pages,107
 eudialyte_spares,bench_samples_per_kcycle,1000
