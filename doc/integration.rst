@@ -460,7 +460,7 @@ adds no shift cycle. The chains hold all 7,145 flip-flops of the top and the
 clock, scan enable, reset and data on tie cells, so they neither shift nor
 capture. The shift simulation of release 2.0's routed netlists passed on all
 four chains at 50 MHz, and sign-off timed the shift and capture modes with at
-worst +6.505 ns of setup slack at the slow corner and +0.118 ns of hold slack
+worst +5.803 ns of setup slack at the slow corner and +0.108 ns of hold slack
 at the fast corner.
 
 The tester drives ``scan_in``, ``scan_en`` and the other inputs within 5 ns
