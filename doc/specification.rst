@@ -724,7 +724,7 @@ status logic.
      - core_clk at 20 ns
    * - ``capture``
      - 1
-     - 0
+     - timed input: falls before the capture edge, rises after it
      - core_clk at 20 ns
 
 Full scan uses muxed-D flip-flops in four chains of equal length (within 5%),

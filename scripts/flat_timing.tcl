@@ -164,6 +164,28 @@ report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -f
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} -digits 3
 sta::redirect_file_end
 
+# Report the scan enable's own paths
+# The capture mode leaves scan_en free, so that its fall before the capture
+# edge and its rise after it are timed at every scan enable and clock gate
+# test enable; the log gives their worst setup and hold. A capture mode
+# without such a path fails; the other modes hold scan_en constant.
+foreach {min_max check} {max setup min hold} {
+  set paths [find_timing_paths -from [get_ports scan_en] -path_delay $min_max -sort_by_slack -group_path_count 1]
+  if {[llength $paths] == 0} {
+    if {$mode eq "capture"} {
+      fail "no timed $check path from scan_en"
+    }
+    puts "flat: scan_en $check, no timed path in mode $mode"
+    continue
+  }
+  set path [lindex $paths 0]
+  puts [format "flat: scan_en %s %.3f ns at %s" $check [get_property $path slack] \
+    [get_full_name [get_property $path endpoint]]]
+  sta::redirect_file_append_begin $report_file
+  report_checks -from [get_ports scan_en] -path_delay $min_max -format full_clock_expanded -fields {slew cap fanout} -digits 3
+  sta::redirect_file_end
+}
+
 # Judge setup and hold
 proc worst {min_max} {
   set ends [find_timing_paths -path_delay $min_max -sort_by_slack -group_path_count 1]
