@@ -245,8 +245,8 @@ Clocks
    * - ``pix_clk``
      - in
      - 80 MHz (12.5 ns)
-     - forwarded by the readout with its data, rising edge only, no duty
-       cycle requirement
+     - forwarded by the readout with its data, rising edge only, high and
+       low for at least 1.02 ns each
    * - ``link_clk``
      - in
      - 100 MHz (10.0 ns)

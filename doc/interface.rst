@@ -132,11 +132,8 @@ Pixel bus
 The readout drives ``pix_data``, ``pix_line``, ``pix_frame`` and ``pix_pkt``
 from the rising edge of ``pix_clk``, and the chip samples them on the next
 rising edge. The window at the pins is 1.0 ns minimum and 5.5 ns maximum after
-the rising edge of ``pix_clk``. The chip uses the rising edge only, so
-``pix_clk`` has no duty cycle requirement. ``pix_clk`` may run at up to the
-frequency of ``core_clk``. The core takes at most one sample per core cycle,
-so a faster pixel clock fills the pixel FIFO, rows arrive short and the frame
-is truncated.
+the rising edge of ``pix_clk``. ``pix_clk`` runs at up to 80 MHz, high and
+low for at least 1.02 ns each.
 
 Frames and rows
 ~~~~~~~~~~~~~~~
