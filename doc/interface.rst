@@ -133,7 +133,9 @@ The readout drives ``pix_data``, ``pix_line``, ``pix_frame`` and ``pix_pkt``
 from the rising edge of ``pix_clk``, and the chip samples them on the next
 rising edge. The window at the pins is 1.0 ns minimum and 5.5 ns maximum after
 the rising edge of ``pix_clk``. ``pix_clk`` runs at up to 80 MHz, high and
-low for at least 1.02 ns each.
+low for at least 1.02 ns each. Keep ``pix_clk`` running until ``pix_line``,
+``pix_frame`` and ``pix_pkt`` have been low for two cycles. Input sampled
+before a stop acts once ``pix_clk`` runs again.
 
 Frames and rows
 ~~~~~~~~~~~~~~~
