@@ -379,7 +379,8 @@ included.
    * - 0
      - sync, 0xE7D2
    * - 1
-     - frame number of the last frame started
+     - frame number of the last frame started; the first frame after reset
+       is frame 0
    * - 2, 3
      - width, height in force
    * - 4, 5
