@@ -184,7 +184,7 @@ that is cut after fewer than eight samples may or may not open precinct p.
 
 When a frame is truncated, the lost sample count grows by (H - R) x W, where R
 is the number of complete rows received. Samples that arrive later in the same
-frame are discarded and not counted again. Samples beyond W and rows beyond H add
+frame are discarded, not counted again and set no flag. Samples beyond W and rows beyond H add
 the samples actually sent to the lost count. A segment cut for want of a page
 adds nothing to it.
 
