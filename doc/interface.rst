@@ -167,7 +167,8 @@ exactly W samples, and rows must be separated by at least 8 cycles with
    * - row longer than W
      - Samples beyond W are discarded and counted as lost, flag ``discarded``.
    * - more than H rows
-     - Rows beyond H are discarded and counted as lost, flag ``discarded``.
+     - Rows beyond H, whatever their length, are discarded and counted as
+       lost, flag ``discarded``.
    * - frame ends before row H
      - Every open precinct is closed as truncated, flag ``truncated``.
    * - ``pix_frame`` rises again before row H
