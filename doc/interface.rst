@@ -328,7 +328,7 @@ ends with a CRC-32. The CRC is the one of IEEE 802.3 (reflected polynomial
 0xEDB88320, initial value 0xFFFFFFFF, final XOR 0xFFFFFFFF) over every word
 before it, each word taken as two bytes, low byte first. It is sent as two
 words, low half first. A 32-bit data word is sent as two link words, low half
-first.
+first. Bits that no table names are zero.
 
 .. list-table:: Precinct packet
    :header-rows: 1
