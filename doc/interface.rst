@@ -288,7 +288,7 @@ settings stay and the error flag ``bad_packet`` is set when any of these hold:
 A reset during a packet cuts it. Nothing of a cut packet is applied.
 
 A ``pix_frame`` edge in the cycle in which ``pix_pkt`` falls does not spoil the
-packet. An edge inside the packet spoils it, and the edge still counts, so a
+packet, and a frame that starts in that cycle takes its settings. An edge inside the packet spoils it, and the edge still counts, so a
 rising edge drops the packet and starts the frame. No sample is taken in a
 cycle with ``pix_pkt`` high. A row that is running when ``pix_pkt`` rises
 therefore ends there and, if it holds fewer than W samples, truncates the
