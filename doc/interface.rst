@@ -221,6 +221,7 @@ New settings take effect at the next frame start. They travel with the frame
 start, so each unit switches when the frame reaches it, and every precinct
 packet carries the width and height of its own frame. Until the next frame
 starts, a status packet shows the old settings, which are still in force.
+The alarm and clear thresholds act from the frame start.
 
 Configuration packets
 ~~~~~~~~~~~~~~~~~~~~~
