@@ -40,10 +40,13 @@ Timing rounds
      - all eight-strength, 14 nets routed again, no violation
 
 The layout constraints' worst paths are ``scan_en`` into the pixel FIFO's
-scan enables and the chains' ends at ``scan_out``, which sign-off holds at 0
-or times against the tester's 20 ns in the scan modes, and the pixel and link
+scan enables and the chains' ends at ``scan_out``, and the pixel and link
 ready inputs, whose hold cells the scan shift round adds for the test clock.
-Sign-off times each of these in its own mode, and passes them.
+Sign-off times them against the tester's 20 ns: ``scan_out`` and the ready
+inputs in the shift and capture modes, and ``scan_en`` in the capture mode,
+which leaves it free, so that its fall before the capture edge and its rise
+after it are timed at every scan enable and clock gate test enable (run
+record Scan enable around the capture edge). Each of them passes.
 
 The first sign-off timing of a routed release 2.0 layout, before the third
 round existed, failed one item: ``link_data[13]`` missed its output setup at

@@ -1,0 +1,80 @@
+Scan enable around the capture edge
+===================================
+
+The integration notes (Test mode and scan) have the tester drive ``scan_en``
+low within 5 ns after the last shift edge, pulse ``core_clk`` once to
+capture, and raise ``scan_en`` within 5 ns after that edge. The fall must
+reach every scan enable and clock gate test enable before the capture edge,
+less setup and uncertainty, and the rise must not reach any of them before
+that flip-flop's capture edge plus hold. Up to commit 3c84549 every sign-off
+mode held ``scan_en`` constant by case analysis, 0 in the functional and
+capture modes and 1 in the shift mode, on the port and on the pad's
+core-side pin, and the lane's shift mode held it at 1, so neither check was
+made at any level.
+
+From commit c60cace the chip's capture mode leaves ``scan_en`` free, timed
+as a tester input 0 to 5 ns after the rising edge of ``core_clk`` at 20 ns,
+the window that the test constraints and the sign-off configuration already
+gave it. The lane's shift mode leaves it free within the lane's port budget,
+so that one mode times the shift paths, the capture paths and the enable's
+change. The same capture constraints serve releases 1.0 to 2.0. The flat
+timing prints the worst setup and hold from ``scan_en`` in each mode and
+fails a capture session with no timed path from it.
+
+First timing
+------------
+
+Each chip configuration's layout from the development build of commit
+c60cace, whose DEFs equal those of the recorded runs of release 2.0 and of
+releases 1.0 to 1.2, ran ``signoff run --only timing`` (4 threads, 8 for
+release 1.2), then the flat timing in capture mode with the lanes' routed
+netlists on that run's parasitics. These are the first figures of these
+paths, since no run timed them before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 30 30
+
+   * - configuration
+     - sign-off timing
+     - ``scan_en`` setup at the capture edge, slow / fast
+     - ``scan_en`` hold after the capture edge, slow / fast
+   * - coder lane
+     - PASS, 8 of 8
+     - shift mode worst of every path: setup +8.115 ns (slow), hold
+       +0.071 ns (fast, ``scan_in`` into a scan data pin)
+     - (the same mode's worst)
+   * - release 2.0
+     - PASS, 8 of 8
+     - +9.322 / +12.548 ns, lane 2's ``context_bits[32]`` scan enable
+     - +0.822 / +0.291 ns, the pixel FIFO's ``storage[10][2]`` scan enable
+   * - release 1.0
+     - PASS, 8 of 8
+     - +9.164 / +12.483 ns, the same lane flip-flop
+     - +0.784 / +0.329 ns, ``sent_gray[1]`` at slow and a crossbar queue
+       entry at fast
+   * - release 1.1
+     - PASS, 8 of 8
+     - +9.161 / +12.481 ns
+     - +0.786 / +0.331 ns
+   * - spare base
+     - PASS, 8 of 8
+     - +9.161 / +12.481 ns
+     - +0.786 / +0.331 ns
+   * - release 1.2
+     - PASS, 8 of 8
+     - +9.161 / +12.481 ns
+     - +0.786 / +0.331 ns
+
+Every path meets, so no layout changed. Each configuration's worst setup
+and hold of all modes equal those of its recorded run in
+``runs/signoff.csv``. With ``scan_en`` free the capture mode times the shift
+paths too, so its worst slacks are now the shift mode's. Timing now reaches more endpoints
+(``timed_endpoints`` of sign-off): the lane 3,732 against 3,220, release 2.0,
+1.1, the spare base and 1.2 60,547 against 53,388, release 1.0 60,377
+against 53,235.
+
+The flat timing's new case was seen to fail once: with the capture
+constraints of commit 3c84549, which hold ``scan_en`` at 0, on release
+2.0's layout at the fast corner, it ends ``FAIL no timed setup path from
+scan_en`` and exits 1.
