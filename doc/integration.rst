@@ -470,7 +470,12 @@ that edge up to the next rising edge. To load and unload the chains, shift
 ``scan_en`` as their test enable, so every register shifts. To capture, drive
 ``scan_en`` low after the last shift edge, pulse ``core_clk`` once with every
 clock gate following its functional enable, then raise ``scan_en`` and shift
-the response out while the next pattern goes in.
+the response out while the next pattern goes in. The capture mode times both
+changes of ``scan_en`` within the 5 ns window: its fall reaches every scan
+enable and clock gate test enable with at least +9.322 ns of setup slack at
+the capture edge (slow corner), and its rise comes at least +0.291 ns after
+each one's hold time (fast corner), in flat timing with the lanes' routed
+netlists on the recorded sign-off run of commit a5c53f1.
 
 Power
 -----

@@ -254,3 +254,14 @@ something.
      - 0
      - 759,925
      - Release 2.0, run 5
+   * - se-1
+     - every level and release
+     - sign-off timing with ``scan_en`` timed around the capture edge, on the
+       same layouts, then the recorded sign-off of commit a5c53f1
+     - +0.405 (func)
+     - 0
+     - +0.108
+     - as r2-6 and route-3
+     - 0
+     - as r2-6
+     - Scan enable around the capture edge

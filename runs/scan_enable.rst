@@ -78,3 +78,47 @@ The flat timing's new case was seen to fail once: with the capture
 constraints of commit 3c84549, which hold ``scan_en`` at 0, on release
 2.0's layout at the fast corner, it ends ``FAIL no timed setup path from
 scan_en`` and exits 1.
+
+Recorded run of commit a5c53f1
+------------------------------
+
+A clean checkout of commit a5c53f1 ran ``make signoff`` with
+``SIGNOFF_ARGS=--record`` and ``NUM_CORES=8`` on 27 December 2026. It built
+every layout from the committed files, each final DEF byte for byte that of
+the development build, release 2.0's that of the recorded run of commit
+f57fd0c. It ran the sign-off command on the lane, on release 2.0 and on
+release 1.0, with the own checks on release 2.0 between them:
+
+::
+
+  SIGNOFF PASS coder_lane: 27 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults, record
+  SIGNOFF OPEN eudialyte_r2 (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, faults, record
+  SIGNOFF OPEN eudialyte (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, faults, record
+
+Each chip run took over an hour, most of it in DRC's extra rules on one
+core, so the run was stopped after release 1.0, when release 1.1's run had
+begun. In the same checkout, release
+1.1, the spare base and release 1.2 then ran ``signoff run --only timing
+--record`` at 8 threads, each passing all 8 timing checks, and the flat
+timing ran on release 1.2 with that run's parasitics. Their other checks
+were not run again: their layouts, RTL and benches are those of the
+recorded run of commit f57fd0c, whose verdicts stand (SIGNOFF OPEN on the
+mutant score alone). The own checks on release 1.2 and the scan checks on
+the spare base were not run again either; the floorplan checks ran on both
+chips of the run (release 2.0: 20 of 20; release 1.2: 18 of 19, the
+utilization row open and listed).
+
+- The own checks on release 2.0 pass: reset X check, scan shift, bank
+  latency on the routed netlist, DC electromigration, flat timing, the
+  floorplan record and the global route's overflow.
+- The flat timing gives, for ``scan_en`` in the capture mode, the figures
+  of the first timing above: release 2.0 setup +9.322 ns (slow) and
+  +12.548 ns (fast), hold +0.822 ns (slow) and +0.291 ns (fast); release
+  1.2 setup +9.161 ns and +12.481 ns, hold +0.786 ns and +0.331 ns.
+- ``runs/signoff.csv`` changed only in ``timed_endpoints`` and
+  ``exceptions``: the lane 3,220 to 3,732 endpoints and 4 to 3 exceptions,
+  each chip configuration 16 to 14 exceptions, release 1.0 53,235 to 60,377
+  endpoints, the others 53,388 to 60,547. Every slack, area, power and
+  wire figure came out as before.
+- ``signoff run --release`` in the same build: the lane gives SIGNOFF PASS,
+  28 checks.
