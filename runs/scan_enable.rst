@@ -97,16 +97,15 @@ release 1.0, with the own checks on release 2.0 between them:
 
 Each chip run took over an hour, most of it in DRC's extra rules on one
 core, so the run was stopped after release 1.0, when release 1.1's run had
-begun. In the same checkout, release
-1.1, the spare base and release 1.2 then ran ``signoff run --only timing
---record`` at 8 threads, each passing all 8 timing checks, and the flat
-timing ran on release 1.2 with that run's parasitics. Their other checks
-were not run again: their layouts, RTL and benches are those of the
-recorded run of commit f57fd0c, whose verdicts stand (SIGNOFF OPEN on the
-mutant score alone). The own checks on release 1.2 and the scan checks on
-the spare base were not run again either; the floorplan checks ran on both
-chips of the run (release 2.0: 20 of 20; release 1.2: 18 of 19, the
-utilization row open and listed).
+begun. In the same checkout, release 1.1, the spare base and release 1.2
+then ran ``signoff run --only timing --record`` at 8 threads, each passing
+all 8 timing checks, and the flat timing ran on release 1.2 with that run's
+parasitics. Their other checks were not run again: their layouts, RTL and
+benches are those of the recorded run of commit f57fd0c, whose verdicts
+stand (SIGNOFF OPEN on the mutant score alone). The own checks on release
+1.2 and the scan checks on the spare base were not run again either; the
+floorplan checks ran on both chips of the run (release 2.0: 20 of 20;
+release 1.2: 18 of 19, the utilization row open and listed).
 
 - The own checks on release 2.0 pass: reset X check, scan shift, bank
   latency on the routed netlist, DC electromigration, flat timing, the
@@ -122,3 +121,6 @@ utilization row open and listed).
   wire figure came out as before.
 - ``signoff run --release`` in the same build: the lane gives SIGNOFF PASS,
   28 checks.
+- ``make handoff-views RELEASE=2.0`` in the same build wrote the hand-off
+  views with the new capture constraints; the read-back ends ``PASS
+  handoff-check: 10 steps``, and the pad list is the committed one.
