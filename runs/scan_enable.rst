@@ -120,7 +120,8 @@ release 1.2: 18 of 19, the utilization row open and listed).
   endpoints, the others 53,388 to 60,547. Every slack, area, power and
   wire figure came out as before.
 - ``signoff run --release`` in the same build: the lane gives SIGNOFF PASS,
-  28 checks.
+  28 checks; release 2.0 gives SIGNOFF FAIL on the mutant score alone, with
+  30 checks passed, DRC, the goals and the record among them.
 - ``make handoff-views RELEASE=2.0`` in the same build wrote the hand-off
   views with the new capture constraints; the read-back ends ``PASS
   handoff-check: 10 steps``, and the pad list is the committed one.
